@@ -98,10 +98,10 @@ A fragment of length F is sent as packets of payload length
 
     P = min(1024, bytes of the fragment not yet sent, RING_SIZE - offset)
 
-Each packet is written to ``RING_BASE + offset`` (64-bit sum) and the offset
-then advances by P. When the offset reaches ``RING_SIZE`` it wraps to 0. After
-the last packet of a fragment the offset advances by 4 more bytes if F is 4
-modulo 8, so that every fragment starts on an 8-byte boundary of the ring.
+Each packet is written to ``RING_BASE + offset`` (64-bit sum). The offset then
+advances by P, and by 4 more bytes after the last packet of a fragment whose
+length F is 4 modulo 8, so that every fragment starts on an 8-byte boundary of
+the ring. When the offset reaches ``RING_SIZE`` it wraps to 0.
 ``RING_SIZE`` must be a multiple of 8 and at least 1,024; other values give
 undefined addresses.
 
@@ -280,7 +280,9 @@ grant.
 
 A QP whose sequence error NAK was taken is granted at the next packet boundary
 ahead of the round-robin order. The grant is made from the registered NAK, at
-the same edge as the rewind, if no other packet is in progress for that slot.
+the same edge as the rewind, when the grant point is free then. Like every
+grant it needs link credit. Eligibility and the window test in a cycle use the
+QP state held at the start of that cycle.
 
 **NAK latency** (figure ``nak_latency_cycles``, at most 6) is the number of
 cycles from the later of (a) the edge that samples the NAK and (b) the edge that
@@ -290,7 +292,9 @@ a packet is in progress at edge E if its first word is transferred no later
 than E + 4. When two NAKs are taken close together, the second one's latency
 counts from the later of its own (a) and (b) and the last word of the first
 NAK's replayed packet. The bench prints the worst NAK of the run. The design
-gives 5 cycles at an idle output and 1 cycle after a packet in progress.
+gives 5 cycles at an idle output and 1 cycle after a packet in progress. The
+figure is measured with ``pkt_ready`` high and MAC buffers free from the NAK to
+the replayed word.
 
 **Throughput** (figure ``throughput_pct``, at least 100) is one word per core
 cycle. Whenever some QP can send at a grant point, the next packet's first word
@@ -302,8 +306,8 @@ some QP can send in every cycle.
 Link credit
 -----------
 
-The block keeps a count of free MAC packet buffers, ``LINK_BUFFERS`` (8) after
-a core reset. Each grant takes one buffer and each ``link_credit`` pulse
+The block keeps a count of free MAC packet buffers, which a core reset loads
+with ``LINK_BUFFERS``, a parameter of ``rtx_sender`` (8 by default). Each grant takes one buffer and each ``link_credit`` pulse
 returns one. A grant needs a count above 0. A pulse in the cycle of a grant
 leaves the count unchanged. Pulses beyond ``LINK_BUFFERS`` are ignored. The
 MAC's transmit side is reset with ``rst_core_n``.
@@ -311,8 +315,12 @@ MAC's transmit side is reset with ``rst_core_n``.
 Resets
 ------
 
-Each reset is asserted asynchronously and released synchronously in its own
-domain. Each must be held low for at least 200 ns (24 core, 16 ingress or 12
+Each reset pin is asynchronous. Inside the block each reset is released
+synchronously in its own domain. Flops that feed state kept through another
+domain's reset (the FIFO pointers, the AXI request into the core registers, the
+ingress count handshake) see a synchronized assertion, applied as a
+synchronous clear, so that kept state never sees an asynchronous change near a
+clock edge. Each must be held low for at least 200 ns (24 core, 16 ingress or 12
 AXI cycles), which covers every two-flop synchronizer and the pipelines that
 the reset clears. A reset of one domain alone does the following.
 
@@ -331,7 +339,8 @@ the reset clears. A reset of one domain alone does the following.
   rise again. The aggregator's sending side is reset with ``rst_ing_n`` (an
   integration rule), so it restarts with a descriptor.
 * ``rst_axi_n`` returns the AXI interface to idle. A transfer in progress is
-  dropped without a response. The registers keep their values. Its assertion is
+  dropped without a response, so the fabric's AXI port must be reset with
+  ``rst_axi_n`` (an integration rule). The registers keep their values. Its assertion is
   synchronized inside the block, so a register write is either done whole or
   not at all.
 
@@ -345,28 +354,28 @@ Registers
 Global registers (RW: read and write, RO: read only, RWD: writable only while
 every QP is disabled). Reset values apply after ``rst_core_n``.
 
-=======  =====================  ====  =========  =====================================
-Offset   Name                   Type  Reset      Fields
-=======  =====================  ====  =========  =====================================
-0x000    ID                     RO    0x52540108  [31:16] 0x5254, [15:8] version 1, [7:0] NUM_QP
-0x004    SOURCE_IP              RWD   0          source IPv4 address
+=======  =====================  ====  ==========  =====================================
+Offset   Name                   Type  Reset       Fields
+=======  =====================  ====  ==========  =====================================
+0x000    ID                     RO    0x525401nn  [31:16] 0x5254, [15:8] version 1, [7:0] NUM_QP
+0x004    SOURCE_IP              RWD   0           source IPv4 address
 0x008    IP_CONFIG              RWD   0xFFFF0040  [7:0] TTL, [15:8] TOS, [31:16] partition key
-0x00C    ACK_QPN                RWD   0          [7:3] QPN[7:3] of the local QPs, others read 0
+0x00C    ACK_QPN                RWD   0           [7:3] QPN[7:3] of the local QPs, others read 0
 0x010    TIMER                  RW    0x0710FFFF  [15:0] TICK, [23:16] TIMEOUT, [26:24] RETRY_LIMIT
-0x014    LINK_CREDIT            RO    8          [3:0] free MAC buffers
-0x040    FRAGMENTS_DISCARDED    RO    0          [15:0] count
-0x044    DISCARD_TAG            RO    0          tag of the last discarded fragment
-0x048    DISCARD_QP             RO    0          [7:0] QP index of the last discarded fragment
-0x04C    ACKS_IGNORED           RO    0          [15:0] count
-0x050    NAKS_IGNORED           RO    0          [15:0] count
-0x054    ACKS_UNKNOWN_QP        RO    0          [15:0] count
-0x058    SYNDROMES_UNEXPECTED   RO    0          [15:0] count
-0x05C    INGRESS_PADDED         RO    0          [15:0] count
-0x060    INGRESS_TRUNCATED      RO    0          [15:0] count
-0x064    FRAGMENTS_CUT          RO    0          [15:0] count
-=======  =====================  ====  =========  =====================================
+0x014    LINK_CREDIT            RO    8           [3:0] free MAC buffers
+0x040    FRAGMENTS_DISCARDED    RO    0           [15:0] count
+0x044    DISCARD_TAG            RO    0           tag of the last discarded fragment
+0x048    DISCARD_QP             RO    0           [7:0] QP index of the last discarded fragment
+0x04C    ACKS_IGNORED           RO    0           [15:0] count
+0x050    NAKS_IGNORED           RO    0           [15:0] count
+0x054    ACKS_UNKNOWN_QP        RO    0           [15:0] count
+0x058    SYNDROMES_UNEXPECTED   RO    0           [15:0] count
+0x05C    INGRESS_PADDED         RO    0           [15:0] count
+0x060    INGRESS_TRUNCATED      RO    0           [15:0] count
+0x064    FRAGMENTS_CUT          RO    0           [15:0] count
+=======  =====================  ====  ==========  =====================================
 
-The ID register's low byte reads ``NUM_QP``. Counters wrap at 2^16.
+The ID register's low byte reads ``NUM_QP`` (0x52540108 with 8 QPs). Counters wrap at 2^16.
 
 Per-QP registers lie at 0x100 + 0x40 x i for QP i (RWC: writable only while the
 QP's ``CONTROL.ENABLE`` is 0).
@@ -422,4 +431,5 @@ AXI read and write of one register together   the write first, the read returns 
 write to an enabled QP's connection field     SLVERR, no change
 disable while a packet of the QP is granted   the packet is sent whole, no new grant
 ACK for a stopped or disabled QP              counted in ACKS_IGNORED, no effect
+ENABLE set in the cycle of an ACK or NAK      the enable loads the initial state, the word is ignored and counted
 ============================================  ====================================================

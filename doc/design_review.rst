@@ -1,0 +1,194 @@
+Design review
+=============
+
+The plan was reviewed before design work by readers who had only the
+requirements and the plan, each working concrete cases through it. Rows 1 to
+12 are the findings of that review. Rows 13 to 16 are cases from a second
+reading of the fixed plan. Every fix is in *Fragment sender specification* or
+*Interface of the fragment sender*.
+
+Bench runs are named as ``+test=NAME``. No cover in this table has run yet.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 18 6
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+     - Status
+   * - 1
+     - QP 0 has sent PSN 100 to 102. A NAK for 101 moved next back to 101,
+       the window then looked empty, and fresh data took PSN 101 and its
+       slot. The original 101 and 102 were never resent, and a late ACK for
+       103 after a timeout rewind was dropped as stale.
+     - serious
+     - Three PSNs per QP (oldest, next, send limit with its ring offset).
+       The rewind moves only next, fresh data goes only when next equals the
+       limit, and ACKs are valid up to the limit.
+     - Murphi message model. Runs ``acks`` and ``timeouts``.
+     - not run yet
+   * - 2
+     - A NAK sampled at word 3 of a 136-word packet waited 133 words against
+       a limit of 6, and from an idle output the stages came to exactly 6.
+     - serious
+     - Latency counted from the end of the packet in progress. The rewound
+       QP is granted first at the next boundary, from the registered NAK in
+       parallel with the rewind, with the skid buffer off the path.
+     - ``nak_latency``
+     - not run yet
+   * - 3
+     - Ring offset 64,036 in a 64 KB ring and a 3,000-byte fragment give a
+       476-byte second packet, so the third packet starts in the upper half
+       of a FIFO word.
+     - serious
+     - The ring offset advances by each fragment's length rounded up to
+       8 bytes.
+     - ``ring``, fragments crossing the ring end from offsets of 0 and 4
+       modulo 8
+     - not run yet
+   * - 4
+     - A stopped QP, or a descriptor for QP 6 with ``NUM_QP`` = 6, held the
+       FIFO head forever. A head QP with no credit and nothing outstanding
+       never drew the ACK that would bring credit.
+     - serious
+     - Head fragments of stopped, disabled or absent QPs are discarded and
+       counted. A QP with nothing outstanding may send one packet past its
+       credit limit. The head-of-line wait is stated with the throughput.
+     - ``head_of_line`` (stopped and absent QP, fragment over 4 KB),
+       ``credit`` (zero credit at the head)
+     - not run yet
+   * - 5
+     - ``rst_ing_n`` at payload word 0 cleared the read pointer under the
+       packet in progress, and the next fragment went out as its tail with a
+       valid ICRC. For one cycle the read side could compute a count of 824.
+     - serious
+     - No pointer is cleared by one side. The write side freezes, the read
+       side finishes the packet and discards the cut fragment, and both
+       pointers are cleared by a request and acknowledge handshake.
+     - ``resets``, ``reset_sweep`` (each domain alone at every phase, access
+       in the first cycle after release, minimum length)
+     - not run yet
+   * - 6
+     - A core reset dropped ``pkt_valid`` at word 60 without ``pkt_last``, so
+       the MAC joined the next packet to it, and credit pulses during the
+       reset were lost or counted twice.
+     - serious
+     - The MAC's transmit side is reset with ``rst_core_n`` (integration
+       rule), and the credit count reloads.
+     - ``resets``, with a MAC model that follows the rule
+     - not run yet
+   * - 7
+     - QPN, PSN, syndrome and MSN need 80 bits on the 64-bit ``ack_data``.
+     - serious
+     - ``ack_data`` carries QPN[7:0], and local QPNs are numbered so that
+       their low 8 bits are unique.
+     - ``acks``, including words for unknown QPs
+     - not run yet
+   * - 8
+     - An outline sized from synthesized area put the final drop at 55.3 to
+       56.2% once tree, repair, tie and hold cells were placed.
+     - serious
+     - The outline is sized at RTL freeze from the placed and routed base,
+       which puts the final near 52.5%.
+     - utilization check on the routed base and on the final
+     - not run yet
+   * - 9
+     - ``clk_axi`` comes through the chip's divider and its tree differed
+       from ``clk_core``'s, so core-to-AXI hold had no budget. In shift the
+       divided clock would have run at 80 ns.
+     - serious
+     - 250 ps inter-clock uncertainty, the ``clk_axi`` tree built to the
+       ``clk_core`` insertion, and a 40 ns shift clock on every port.
+     - routed timing of core and AXI paths at both corners in both modes,
+       runs/ record
+     - not run yet
+   * - 10
+     - The 2P read takes up to 6.86 ns, which leaves 0.55 ns to the capture
+       flop, not 0.86. Macro input hold reaches 1.38 ns, not 1.03.
+     - minor
+     - Corrected figures, a macro clock advance of about 1.0 ns, and one
+       delay cell a macro input counted in the area.
+     - placed and routed timing of the bank read and the macro input hold at
+       slow and fast, runs/ record
+     - not run yet
+   * - 11
+     - With each bit's OR and register at its own pin, the worst gather bit
+       ran about 2.2 mm, west, down the stack and back.
+     - minor
+     - The pair's two words are ORed at the pins, and the pair register sits
+       at the band mouth.
+     - placed timing of the gather hops, runs/ record
+     - not run yet
+   * - 12
+     - A new destination IP written between header words 1 and 2 left a
+       wrong IPv4 checksum, and a replay after an R_Key change went to the
+       new target.
+     - minor
+     - Connection fields are writable only while the QP is disabled
+       (SLVERR otherwise), and header fields are latched at the grant.
+     - ``csr``
+     - not run yet
+
+Second reading
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 18 6
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+     - Status
+   * - 13
+     - An idle QP sends PSN 100 past its credit limit, and the packet is
+       lost. After the timeout one packet is outstanding, the replay needs
+       credit that only an ACK can bring, and the QP stops at its retry
+       limit.
+     - serious
+     - Replays need no end-to-end credit, because every PSN below the send
+       limit was allowed once.
+     - ``credit`` (loss of the packet past the limit). Murphi message model.
+     - not run yet
+   * - 14
+     - ``rst_ing_n`` alone after 40 words of a 100-word fragment. The
+       aggregator still offers word 41, and the ingress takes it as a
+       descriptor, so payload bits choose a QP and a length and the words
+       after it land in that QP's ring.
+     - serious
+     - Integration rule: the aggregator's sending side is reset with
+       ``rst_ing_n``. The bench's aggregator follows it. The block itself
+       cannot tell a payload word from a descriptor.
+     - ``resets``, ``reset_sweep``
+     - not run yet
+   * - 15
+     - An asynchronous ``rst_axi_n`` clears a write request just before a
+       ``clk_core`` edge, and a ring base address loads in part. Likewise
+       ``rst_ing_n`` can leave the frozen write pointer between 127 and 128,
+       read as 255. Neither STA nor RTL simulation shows it.
+     - serious
+     - The assertion is synchronized where a domain feeds kept state and
+       applied as a synchronous clear, within the minimum reset length.
+     - ``reset_sweep`` for the function. No run shows the torn capture
+       itself, and the sign-off crossing check does not judge reset-domain
+       crossings.
+     - open
+   * - 16
+     - With no idle cycle between packets, the next packet is granted before
+       the current one ends. A NAK in the last cycles finds a 136-word packet
+       committed, and withdrawing it idles the output. A second NAK in the
+       next cycle waits over 136 cycles.
+     - serious
+     - A packet is in progress from its grant, which is exactly 4 cycles
+       before its first word. A second NAK is counted from the end of the
+       first NAK's replay packet.
+     - ``nak_latency``, ``workload``
+     - not run yet

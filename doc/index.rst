@@ -1,0 +1,10 @@
+Fragment sender
+===============
+
+.. toctree::
+   :maxdepth: 2
+
+   specification
+   interface
+   integration
+   design_review

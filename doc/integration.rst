@@ -1,0 +1,111 @@
+Integration notes
+=================
+
+``rtx_sender`` is hardened as a flat block of 1:4 outline with its long axis
+north to south. The fragment aggregator feeds it from the north and the MAC
+takes its packets at the south. The control fabric, clocks, resets and scan
+reach it from the west. The readout concentrator carries two senders, one per
+uplink. These notes give what the chip must provide and what it receives.
+Sizes and budgets are derived in *Fragment sender specification*, and the
+ports and registers are specified in *Interface of the fragment sender*.
+
+Clocks
+------
+
+The block takes three clock ports: ``clk_core`` (120 MHz), ``clk_ing``
+(80 MHz, asynchronous) and ``clk_axi``. The chip derives ``clk_axi`` from
+``clk_core`` in its own divider, and every ``clk_axi`` rising edge must
+coincide with a ``clk_core`` rising edge. The two may arrive at the block's
+pins up to 250 ps apart, which the block's SDC allows for. A larger offset
+is not covered by the block's sign-off.
+
+The ``s_axi_*`` ports are timed against ``clk_axi`` at the boundary, so the
+fabric launches and captures them on ``clk_axi`` or a phase of it. In scan
+shift each clock port takes a 25 MHz clock of its own.
+
+Resets
+------
+
+The three resets ``rst_core_n``, ``rst_ing_n`` and ``rst_axi_n`` are active
+low and may be asserted at any time. Each must be held for the minimum length
+given in *Interface of the fragment sender*, section Resets. A reset of one domain alone leaves the others running, so the neighbors must
+follow two rules:
+
+* The MAC's transmit side is reset with ``rst_core_n``. A packet cut by the
+  reset is then discarded in the MAC, and its buffers are free when the block
+  reloads its link credit count.
+* The aggregator's sending side is reset with ``rst_ing_n``, so that it starts
+  again with a descriptor word. A word held across the reset would otherwise
+  be taken as a descriptor.
+
+``rst_axi_n`` drops a transfer in progress without a response. It must
+therefore be the reset of the fabric's AXI4-Lite port as well, as the AXI
+protocol expects of an interface reset.
+
+Local QP numbers
+----------------
+
+The MAC passes only QPN[7:0] of each ACK or NAK. The chip's connection setup
+must therefore number the local QP ``i`` of a sender so that the low 8 bits of
+its QPN are ``{ACK_QPN[7:3], i}``, with ``ACK_QPN`` as written into that
+sender. We suggest a different ``ACK_QPN`` prefix for each of the two senders,
+so that the chip's QPNs stay unique.
+
+Supply
+------
+
+The block's supply pins are its TopMetal1 vertical straps, for supply and
+ground. The strap pitch is set by the grid script (see flow/). TopMetal2 is
+free over the whole block, and the chip's TopMetal2 straps feed the TopMetal1
+straps through vias where they cross. The block keeps its static drop within
+3% of the supply from its TopMetal1 pins. The drop in the chip's grid adds to
+this, so the chip's budget must cover both levels.
+
+Pins
+----
+
+=========================================  ======  ================
+Ports                                      Edge    Layers
+=========================================  ======  ================
+``frag_*``                                 north   Metal2, Metal4
+``pkt_*``, ``ack_*``, ``link_*``           south   Metal2, Metal4
+``s_axi_*``, clocks, resets, ``scan_*``    west    Metal3
+=========================================  ======  ================
+
+Every port except the clocks, resets and scan inputs is registered inside the
+block. Signals use Metal1 to Metal5 and the grid uses Metal5 and TopMetal1, so
+the chip may route over the block only on TopMetal2.
+
+Two senders side by side
+------------------------
+
+The macro stack lies flush with the east edge and the west edge carries the
+control pins. Two instances side by side in the same orientation put the
+macro stack of the west instance against the pin edge of the east one, so a
+channel must be left between them for the east instance's west pins. The
+chip may instead mirror the east instance about the vertical axis (MY), which
+puts the two macro stacks back to back and turns that instance's control pins
+to the east. Under MY
+the order of the north and south pins along the edge is reversed, which the
+routing to the aggregator and the MAC must follow.
+
+Hand-off
+--------
+
+Each revision, ``rtx_base`` for chip integration and ``rtx_final`` for
+tapeout, is delivered with these views:
+
+=========  ==================================================
+View       Content
+=========  ==================================================
+GDS        layout of the block
+netlist    final gate-level Verilog, with scan
+LEF        abstract: outline, pins, obstructions, supply pins
+Liberty    timing model at the slow and fast corners
+SPEF       extracted parasitics of the routed block
+SDC        constraints of the revision, by mode
+=========  ==================================================
+
+The ``rtx_final`` delivery also contains a pin comparison of ``rtx_final``
+against ``rtx_base``, which must show the same outline and every pin in the
+same position, layer and size.

@@ -1,0 +1,468 @@
+Fragment sender specification
+=============================
+
+``rtx_sender`` takes event fragments from the fragment aggregator and sends
+them to the event builder as RoCEv2 RDMA WRITE Only packets over one 5 Gb/s
+uplink. It serves ``NUM_QP`` reliable-connection queue pairs (8 planned), keeps
+the last four packets of every QP for go-back-N replay, and runs its core at
+120 MHz. We harden it flat in IHP SG13G2 as the level ``rtx_base``. The
+revision with per-QP transmit pacing is hardened later as ``rtx_final`` in the
+same outline and pins.
+
+What is seen at the ports and registers, the retransmit rules included, is
+given in *Interface of the fragment sender*. This document covers how the
+block is built, clocked and laid out.
+
+Data flow
+---------
+
+Fragments arrive on ``clk_ing`` (80 MHz), one 64-bit word a cycle. The
+ingress checks each fragment against its descriptor and writes it into a
+512-word FIFO built from two two-port 512x32 macros. The FIFO is also the
+crossing into ``clk_core``.
+
+On the core side the segmenter cuts the head fragment into packets of up to
+1,024 bytes. It offers a packet only when the whole payload is in the FIFO, so
+a first transmission never runs dry. The scheduler grants one packet at a
+time. A fresh packet takes its payload words from the FIFO, and every word is
+also written into the QP's replay bank, in slot ``PSN[1:0]``. A replayed
+packet reads its payload back from the bank. Headers are never stored. The
+header generator rebuilds the seven header words from the QP context latched
+at the grant and from the slot's ring offset and length, so a replay carries
+exactly the header of its first transmission.
+
+The ICRC unit inserts the ICRC on the last word, and the output stage drives
+``pkt_*``. ACK and NAK words come back on ``ack_*`` and go to the retransmit
+control, which moves the QP's PSNs and rewinds on a NAK or a timeout.
+
+Units
+-----
+
+==================  ============  =========  ===================================================
+Module              Instance      Clock      Work
+==================  ============  =========  ===================================================
+rtx_ingress         u_ingress     clk_ing    port registers, descriptor check (pad, drop), push
+                                             into the FIFO by credit
+rtx_ingress_fifo    u_fifo        both       two 2P macros, Gray pointers, word count, flush
+                                             handshake
+rtx_segmenter       u_segmenter   clk_core   packet cuts, ring offset, PSN from the send limit,
+                                             discards for dead QPs, flush discards
+rtx_qp_context      u_context     clk_core   per-QP configuration and state in gated flops,
+                                             per-QP register reads and writes
+rtx_retransmit      u_retransmit  clk_core   oldest, next and limit PSNs, credit limit, timer,
+                                             retries, one-cycle rewind
+rtx_scheduler       u_scheduler   clk_core   round-robin grant at packet boundaries, NAK
+                                             priority, link credit count
+rtx_replay_store    u_replay      clk_core   one 1P bank per QP, access delay, OR gather
+rtx_header_gen      u_header      clk_core   seven header words, IPv4 checksum
+rtx_icrc            u_icrc        clk_core   CRC-32, 64 bits a cycle, with the RoCEv2 masks
+rtx_tx_output       u_output      clk_core   output register, skid buffer
+rtx_csr             u_csr         clk_axi,   AXI4-Lite slave, global registers and counters
+                                  clk_core
+rtx_pacer                         clk_core   token bucket per QP (``rtx_final`` only)
+==================  ============  =========  ===================================================
+
+Every SRAM, clock gate and synchronizer is instantiated through its wrapper
+(``rtx_sram_sp512x64``, ``rtx_sram_tp512x32``, ``rtx_clock_gate``,
+``rtx_sync``, ``rtx_reset_sync``). Synchronizer instances are named
+``u_sync_*`` and reset synchronizers ``u_reset_sync_*``, because the
+constraints find the crossings by these names.
+
+The retransmit state of all QPs sits in one cluster with the context and the
+scheduler, because the rewind reads it through an 8:1 mux in a single cycle.
+
+Pipeline
+--------
+
+The output runs one word a cycle. A packet is granted exactly 4 cycles before
+its first word, that is, with ``pkt_ready`` high the first word is transferred
+at the fourth edge after the grant edge. The cycles in between cover the
+header word, the ICRC stage and the output register. For
+back-to-back packets the next grant is made 3 cycles before the last word of
+the packet on the port, so the packets follow with no idle cycle. A packet is
+in progress from its grant.
+
+**Rewind.** The NAK is registered at the port. In the following cycle the
+retransmit control selects the QP's state, takes the 24-bit modular
+differences, checks the window, and loads the oldest and next PSNs, the bank
+read address (slot ``n[1:0]``) and the remote address from the slot. The
+scheduler takes the same registered NAK and grants that QP at the rewind edge
+if the grant point is free, else at the first grant point after the packet
+already granted. From an idle output the first replayed word is transferred 5
+cycles after the edge that samples the NAK. Behind a packet in progress it
+follows that packet's last word by one cycle.
+
+**Header and bank latency.** The seven header words need no bank access, and
+they cover the bank read latency. The first payload word reaches the ICRC
+stage 9 edges after the grant edge. A read presented in the cycle after the
+grant edge may therefore take up to 8 cycles, which bounds
+``REPLAY_READ_LATENCY`` at 8.
+
+**Bank accesses.** Every payload word on the output costs exactly one bank
+access: a write for a first transmission, a read for a replay. Each kind is
+presented a fixed number of cycles ahead of its word, so the accesses keep the
+order of the output and there is at most one a cycle. Header words and a
+separate ICRC word cost no access. Every packet therefore opens with seven
+cycles free of accesses, and the lead of a write may differ from the lead of
+a read by up to seven cycles. Fresh payload goes from the FIFO to the output
+directly, and its write needs no read-back.
+
+**Replay store.** Every access, read or write, reaches its bank's macro
+``BANK_ACCESS_DELAY`` cycles after it is presented. Read data is captured at
+the macro pins, the pair's two words are ORed in the band between them, and
+the pair register sits at the band mouth. The pairs are gathered down the
+stack by an OR chain with a register at each pair. A bank that returns no data
+drives zeros, so the OR needs no select. The latency is the same from every
+bank. The pairs nearest the main logic need the most added delay, which the
+RTL places in the request path or in the data path.
+
+**ICRC and output.** The ICRC unit is one stage and never stalls. The output
+register drives ``pkt_*``, and ``pkt_ready`` is registered at the port. When
+``pkt_ready`` falls, the skid buffer takes every word already in flight and
+new issue stops until the buffer drains. With ``pkt_ready`` high the buffer is
+empty and out of the path, so it adds nothing to the NAK latency.
+
+The pipeline constants are set in the RTL. Their values are entered here from
+the RTL.
+
+=========================  =========================  ========================================
+Constant                   Value                      Meaning
+=========================  =========================  ========================================
+FIFO_READ_LATENCY          3                          FIFO pop to data (request register,
+                                                      macro, capture flop)
+BANK_ACCESS_DELAY          see rtx_replay_store       access presented to macro clock edge
+REPLAY_READ_LATENCY        see rtx_replay_store       read presented to ``read_data``, at most 8
+skid buffer depth          see rtx_tx_output          words in flight when ``pkt_ready`` falls
+=========================  =========================  ========================================
+
+Throughput and the head-of-line wait
+------------------------------------
+
+The block sends one word per core cycle (7.68 Gb/s) for any mix of QPs,
+whenever some QP can send at a grant point: a QP that owes a replay and has
+link credit, or the head fragment's QP with a free slot, end-to-end credit and
+link credit. There is no idle cycle at header, payload, QP or replay
+boundaries.
+
+The FIFO is a single queue, and fragments leave it strictly in order. A head
+fragment whose QP is enabled but has a full window or no end-to-end credit
+waits at the head, and every fragment behind it waits too, even when their own
+QPs could send. Only replays go during that wait. The wait ends with an ACK
+for the head QP, or when the QP stops at its retry limit and its head fragment
+is discarded. A head QP with nothing outstanding may send one packet past its
+credit limit, so it can always draw the ACK that brings new credit. A head
+fragment of a stopped, disabled or absent QP is discarded at once.
+
+The bench reports two figures, ``throughput_pct`` and
+``nak_latency_cycles``. Their exact definitions are in *Interface of the
+fragment sender*, section Scheduling, latency and throughput.
+
+Memories
+--------
+
+=====================  =================================  =====  ================  ==========================
+Use                    Macro                              Count  Size (um)         Clocks
+=====================  =================================  =====  ================  ==========================
+replay bank, one a QP  RM_IHPSG13_1P_512x64_c2_bm_bist    8      784.48 x 191.34   clk_core
+FIFO, low and high     RM_IHPSG13_2P_512x32_c2_bm_bist    2      685.49 x 219.77   A write ``clk_ing``,
+halves                                                                             B read ``clk_core``
+=====================  =================================  =====  ================  ==========================
+
+Each replay bank holds four 1,024-byte slots (128 words each). Slot metadata
+(ring offset and length) is kept in flops with the QP state.
+
+The Liberty models give these figures at the slow corner:
+
+* 1P read: 6.4 to 6.7 ns after the clock (6.73 ns worst).
+* 2P read: 6.5 to 6.9 ns (6.86 ns worst).
+* Input hold, both macros: up to 1.22 ns on data and 1.38 ns on address,
+  about 0.42 ns at the fast corner.
+
+Every signal pin lies on the bottom edge of the macro, and Metal1 to Metal4
+are blocked over the pins. The BIST, bit mask and delay pins are tied off
+(``A_DLY`` and ``B_DLY`` to 1). This takes 207 tied pins on each 1P macro and
+256 on each 2P macro, 2,168 in all, so we count about 2,200 tie cells. The
+arrays are outside the scan chains and their BIST is unused, so scan does not
+test them.
+
+Clocks, resets and crossings
+----------------------------
+
+Clocks
+~~~~~~
+
+==========  =========  ==============================================================
+Clock       Period     Relation
+==========  =========  ==============================================================
+clk_core    8.333 ns   reference
+clk_ing     12.5 ns    asynchronous to ``clk_core``
+clk_axi     16.667 ns  ``clk_core`` divided by two, rising with a ``clk_core`` rising
+                       edge, timed as a generated clock of ``clk_core``
+==========  =========  ==============================================================
+
+``clk_axi`` comes from the chip's divider as a port of its own. The chip may
+deliver it up to 250 ps away from ``clk_core`` at the pins, so the SDC adds
+250 ps of inter-clock uncertainty, for setup and hold, on top of each clock's
+own. Inside the block the ``clk_axi`` tree is built to the insertion delay of
+the ``clk_core`` tree. Core and AXI paths are timed together and need no
+synchronizer.
+
+Crossings
+~~~~~~~~~
+
+The asynchronous crossings are few. Each is bounded to one ``clk_core``
+period by ``set_max_delay -ignore_clock_latency`` with ``set_false_path
+-hold``.
+
+====================================  ================  ===================================================
+Signal                                Direction         Scheme
+====================================  ================  ===================================================
+FIFO write pointer                    ing to core       Gray code, ``rtx_sync``
+FIFO read pointer                     core to ing       Gray code, ``rtx_sync``
+FIFO words                            ing to core       held in the 2P macro, read only behind the pointer
+ingress counts (padded, truncated)    ing to core       request and acknowledge, each through ``rtx_sync``,
+                                                        no count lost
+flush request and acknowledge         both ways         request and acknowledge through ``rtx_sync``
+``rst_ing_n`` freeze                  ing to core       level through ``rtx_sync`` (flush pending)
+``rst_core_n`` hold of the ingress    core to ing       reset synchronizer on ``clk_ing``: ``frag_ready``
+                                                        low at once, released after two edges
+reset ports                           into own domain   ``rtx_reset_sync``, or its synchronously asserted
+                                                        form where the domain feeds kept state
+``clk_core`` and ``clk_axi``          both ways         synchronous, timed together
+====================================  ================  ===================================================
+
+Resets
+~~~~~~
+
+Each reset port has its own synchronizer in the top (``rst_core_sync_n``,
+``rst_ing_sync_n``, ``rst_axi_sync_n``). A reset is asserted asynchronously
+and released after two edges of its own clock. What each reset alone does at
+the ports is given in *Interface of the fragment sender*, section Resets.
+Here we give the mechanism.
+
+Where a reset domain feeds state that another domain keeps through the reset,
+an asynchronous clear could change a write enable inside the setup window of
+the receiving flop, and that flop could load a mix of its old and new value.
+We therefore synchronize the assertion as well for the flops that drive kept
+state, and apply it to them as a synchronous clear. These flops are:
+
+* The AXI request into the core registers (``rst_axi_n``), so a register
+  write is done whole or not at all.
+* The FIFO push and write pointer (``rst_ing_n``), so the frozen pointer never
+  takes a value between two counts (127 and 128 must not read as 255).
+* The ingress count request (``rst_ing_n``), so a count is never taken twice
+  or half.
+* The FIFO read enable and read pointer (``rst_core_n``), since the read
+  pointer is kept until the flush handshake clears it.
+
+The other flops of a domain are cleared at once, so a port's ready or valid
+output falls with the assertion.
+
+**Flush handshake.** No FIFO pointer is ever cleared by one side alone. On
+``rst_ing_n`` the write side freezes its pointer and holds ``frag_ready`` low,
+and the freeze reaches the core as ``flush_pending``. The segmenter finishes
+the packet in progress, reads out and discards every remaining word, counting
+each fragment that it cuts or discards, and then accepts the flush with no
+read in flight. The FIFO clears both pointers together through a request and
+acknowledge handshake and drops ``flush_pending``, and ``frag_ready`` may rise
+again. On ``rst_core_n`` the segmenter is itself in reset, so the FIFO runs
+the same flush on its own after release. The write side then drops words up
+to the next ``frag_last`` so that it restarts on a descriptor.
+
+**Minimum length.** Every reset must be held low for at least 200 ns. We
+derive it from the slowest functional clock (``clk_axi``, 16.667 ns), counting
+every step at that clock as a bound:
+
+=====================================================  ======  =========
+Step                                                   Cycles  ns
+=====================================================  ======  =========
+assertion reaches the synchronous clear (one period
+to the first edge, two flops)                          3       50.0
+synchronous clear applied                              1       16.7
+freeze or hold crosses to the other domain (two
+flops, one period of arrival)                          3       50.0
+acknowledge of a handshake in flight returns           3       50.0
+total                                                  10      166.7
+=====================================================  ======  =========
+
+Twelve cycles (200 ns) leave two in hand. This is 24 ``clk_core`` or 16
+``clk_ing`` cycles. The flush itself runs after release, with ``frag_ready``
+low, so it does not lengthen the reset. In ``scan_mode`` the synchronizers are
+bypassed and no minimum applies.
+
+**Integration rules.** A reset of one domain leaves its neighbors running, so
+two neighbors must be reset with the block:
+
+* The MAC's transmit side is reset with ``rst_core_n``. A packet cut by the
+  reset is then discarded in the MAC and not joined to the next one, and the
+  MAC's buffers are free when the link credit count reloads.
+* The aggregator's sending side is reset with ``rst_ing_n``, so it restarts
+  with a descriptor. Without this rule a payload word held across the reset
+  would be taken as a descriptor and its payload written into a ring.
+
+Scan and clock gating
+---------------------
+
+The block is full scan with eight chains, each within one clock domain: six on
+``clk_core``, one on ``clk_ing`` and one on ``clk_axi``. No chain crosses a
+domain, so no lockup latch is needed. The RTL declares ``scan_in`` and
+``scan_out`` (tied to 0), and the flow stitches the chains.
+
+``scan_mode`` bypasses every reset synchronizer, so the tester drives the
+resets directly, and opens every clock gate through its test enable. In the
+``shift`` mode each clock port is a 40 ns clock of its own (25 MHz), so the
+divided ``clk_axi`` does not slow the shift.
+
+Per-QP configuration and state sit behind ``rtx_clock_gate`` instances
+(``sg13g2_slgcp_1``), one a register group with its write enable.
+
+Floorplan
+---------
+
+The block sits between the aggregator (north) and the MAC (south), and two
+senders stand side by side, so we take the long axis north to south. The
+outline is 1:4 (width to height). Utilization is standard cells without fill
+plus macros, over the core area.
+
+Outline
+~~~~~~~
+
+=======================================  ==============  =============================
+Item                                     Area (mm2)      Source
+=======================================  ==============  =============================
+replay banks, 8 x 784.5 x 191.3 um       1.201           macro size
+FIFO, 2 x 685.5 x 219.8 um               0.301           macro size
+macros                                   1.502
+standard cells at synthesis, with scan   about 0.70      plan estimate
+standard cells placed                    about 0.86      plan estimate
+core at 51% utilization                  4.63            (1.502 + 0.86) / 0.51
+=======================================  ==============  =============================
+
+The placed figure adds the clock tree, repair buffers, about 2,200 tie cells
+and about 720 hold delay cells at the macro inputs (716 driven macro pins, one
+cell each). A 1:4 core of 4.63 mm2 is about 1,075 x 4,300 um. The final drop
+adds about 8% of logic, about 0.93 mm2 placed, so it lands near 52.5%
+((1.502 + 0.93) / 4.63), below the 55% limit.
+
+These are estimates until RTL freeze. At RTL freeze we re-derive the outline
+from the cell area of the placed and routed base, not from synthesis, and the
+outline then joins the locked targets.
+
+Macro stack
+~~~~~~~~~~~
+
+The macros form one stack flush with the east edge. Each pair faces a shared
+band: the upper macro is R0 and the lower one MX, so both pin edges open onto
+the band. The band is 70 um at least, which gives these pair heights:
+
+=================  ==========================  ==========
+Pair               Macros                      Height
+=================  ==========================  ==========
+replay pair 0      banks 0 and 1               452.7 um
+replay pair 1      banks 2 and 3               452.7 um
+replay pair 2      banks 4 and 5               452.7 um
+replay pair 3      banks 6 and 7               452.7 um
+FIFO pair          low and high halves         509.5 um
+=================  ==========================  ==========
+
+The pairs run north to south in that order, so the FIFO pair lies next to the
+main logic. The stack takes 2,320 um of the 4,300 um height. Bands are widened
+where the height left over allows.
+
+A band holds the capture flops at the pins, the OR of the pair's two read
+words and the local write registers. It opens only west, into the spine, and
+the pair's gather register sits at the band mouth. This keeps each gather hop
+near 460 um and the mouth near 150 tracks (plan estimate).
+
+The west spine is about 290 um wide (784.5 + 290 = 1,075 um) and carries the
+vertical buses, the clock trunk and the ingress pipeline on Metal2 and Metal4.
+It widens by about 100 um beside the narrower FIFO macros.
+
+Main logic and pins
+~~~~~~~~~~~~~~~~~~~
+
+The segmenter, context, retransmit, scheduler, header, ICRC, output and CSR
+logic fill the south region, about 1,040 x 1,500 um (plan estimate), next to
+the south pins. Each pin group sits opposite the logic it feeds:
+
+=========================================  ======  ================
+Ports                                      Edge    Layers
+=========================================  ======  ================
+``frag_*``                                 north   Metal2, Metal4
+``pkt_*``, ``ack_*``, ``link_*``           south   Metal2, Metal4
+``s_axi_*``, clocks, resets, ``scan_*``    west    Metal3
+=========================================  ======  ================
+
+Signals route on Metal1 to Metal5.
+
+Power grid
+~~~~~~~~~~
+
+* Metal1 rails along the standard cell rows.
+* Metal5 horizontal straps, which cross the macros' Metal4 ``VDD!``,
+  ``VDDARRAY!`` and ``VSS!`` pins and connect to them.
+* TopMetal1 vertical straps, which are the block's supply pins.
+
+TopMetal2 is left to the chip, whose straps feed the TopMetal1 straps where
+they cross. The block's sign-off holds the static drop on each net within 3%
+of the supply, measured from the TopMetal1 pins. In the chip the drops of the
+two levels add, so the chip's limit must be shared between its own grid and
+the block.
+
+Timing budgets
+--------------
+
+All budgets are at the slow corner (1.08 V, 125 C) with 5% derate, and the
+setup uncertainty is 250 ps.
+
+==========================  ==================================================================
+Path                        Budget
+==========================  ==================================================================
+2P read to capture flop     8.333 - 0.25 - 7.21 (6.86 x 1.05) - 0.32 setup = 0.55 ns at zero
+                            skew, so no logic and the flop at the pin. 1P: 8.333 - 0.25 - 7.07
+                            (6.73 x 1.05) - 0.32 = 0.69 ns
+macro clock advance         the macro clock arrives about 1.0 ns ahead of the register tree at
+                            slow and about 0.45 ns at fast (plan estimate). The read path gains
+                            it. The input hold need drops to about 0.4 ns at slow (1.38 - 1.0)
+                            and about 0.1 ns at fast, one delay cell a pin
+macro input setup           8.333 - 0.25 - 0.92 setup - 1.0 advance = 6.16 ns from a local
+                            register, over 5 ns after clock-to-Q and wire
+rewind                      clock-to-Q, 8:1 state mux, 24-bit subtract and compare, load: under
+                            6 ns with the state clustered (plan estimate)
+gather hop, about 460 um    OR, wire and register, about 1 ns (plan estimate)
+ICRC step                   seven XOR levels, about 3 ns (plan estimate)
+``pkt_*`` out               8.333 - 3.3 - 0.25 = 4.78 ns from the clock to the pin, registered
+``ack_*``, ``link_*`` in    8.333 - 4.2 - 0.25 = 3.88 ns to the port register
+``pkt_ready`` in            3.88 ns to the port register, the skid buffer behind it
+``frag_*``                  12.5 - 5.6 - 0.25 = 6.65 ns, registered at the port
+``s_axi_*``                 16.667 - 9.2 - 0.25 = 7.22 ns, registered at the port
+==========================  ==================================================================
+
+Sizing of NUM_QP
+----------------
+
+``NUM_QP`` is planned at 8, and 6 to 8 is accepted after trial synthesis.
+Each QP removed drops one 1P macro (0.150 mm2) and its QP state. With an odd
+count one replay pair holds a single macro. The outline is set at RTL freeze
+for the value chosen.
+
+======  ==========  ===============  =====================  ==================
+NUM_QP  1P macros   Macro area mm2   Cells at synthesis     Run
+======  ==========  ===============  =====================  ==================
+8       8           1.502            not run yet            first synthesis
+7       7           1.352            not run yet
+6       6           1.202            not run yet
+======  ==========  ===============  =====================  ==================
+
+Protocol model
+--------------
+
+The Murphi models of the go-back-N messages and of the retransmit and
+scheduler pipeline have not been run yet. Their results, the choices their
+writer had to make, and what each model leaves out will be entered here.
+
+RTL freeze
+----------
+
+RTL freeze is not declared yet. At freeze the outline is re-derived from the
+placed and routed base and locked with the other targets.
