@@ -3,6 +3,7 @@
   "files": [
     "rtl/rtx_sync.sv",
     "rtl/rtx_reset_sync.sv",
+    "rtl/rtx_reset_sync_hold.sv",
     "rtl/rtx_clock_gate.sv",
     "rtl/rtx_sram_sp512x64.sv",
     "rtl/rtx_sram_tp512x32.sv",
@@ -21,21 +22,59 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_core", "period_ns": 8.333, "target_ns": 8.333},
-    {"port": "clk_ing", "period_ns": 12.5, "target_ns": 12.5},
-    {"port": "clk_axi", "period_ns": 16.667, "target_ns": 16.667}
+    {
+      "port": "clk_core",
+      "period_ns": 8.333,
+      "target_ns": 8.333
+    },
+    {
+      "port": "clk_ing",
+      "period_ns": 12.5,
+      "target_ns": 12.5
+    },
+    {
+      "port": "clk_axi",
+      "period_ns": 16.667,
+      "target_ns": 16.667
+    }
   ],
-  "reset": {"port": "rst_core_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "rst_ing_n", "active": "low", "sync": false},
-    {"port": "rst_axi_n", "active": "low", "sync": false}
+    {
+      "port": "rst_ing_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rst_axi_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": null,
   "spec": "doc/specification.rst",
   "model": "tb/rtx_model.sv",
-  "macros": ["RM_IHPSG13_1P_512x64_c2_bm_bist", "RM_IHPSG13_2P_512x32_c2_bm_bist"],
+  "macros": [
+    "RM_IHPSG13_1P_512x64_c2_bm_bist",
+    "RM_IHPSG13_2P_512x32_c2_bm_bist"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/rtx_func.sdc"]},
-  "goal": {"figure": "bench_min_throughput_pct", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/rtx_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_min_throughput_pct",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -328,8 +328,11 @@ the reset clears. A reset of one domain alone does the following.
   QPs disabled), counters, the scheduler and the output pipeline, and the link
   credit count, which reloads ``LINK_BUFFERS``. ``pkt_valid`` is low during the
   reset, and ``ack_valid`` and ``link_credit`` are ignored. The FIFO is emptied
-  through the flush handshake, and the ingress drops words up to the next
-  ``frag_last`` before it takes a descriptor again. The AXI interface accepts
+  through the flush handshake. If a fragment was in progress at the ingress
+  (its descriptor taken and its ``frag_last`` not yet), the ingress drops its
+  remaining words up to and including ``frag_last``, because its start has
+  been flushed, and then takes the next word as a descriptor. A fragment that
+  starts after the reset is kept. The AXI interface accepts
   no transfer while the core is in reset.
 * ``rst_ing_n`` clears the ingress registers. The FIFO write pointer is frozen
   and ``frag_ready`` is held low. The core side sends the packet in progress to
