@@ -3,7 +3,7 @@ Interface of the fragment sender
 
 ``rtx_sender`` takes event fragments from the fragment aggregator and sends
 each one to the event builder as one or more RoCEv2 RDMA WRITE Only packets on
-one of ``NUM_QP`` reliable-connection queue pairs (default 8). This page gives
+one of ``NUM_QP`` reliable-connection queue pairs (6). This page gives
 what is seen at the ports and registers. It is the reference for the testbench
 and its reference model.
 
@@ -378,7 +378,7 @@ Offset   Name                   Type  Reset       Fields
 0x064    FRAGMENTS_CUT          RO    0           [15:0] count
 =======  =====================  ====  ==========  =====================================
 
-The ID register's low byte reads ``NUM_QP`` (0x52540108 with 8 QPs). Counters wrap at 2^16.
+The ID register's low byte reads ``NUM_QP`` (0x52540106 with 6 QPs). Counters wrap at 2^16.
 
 Per-QP registers lie at 0x100 + 0x40 x i for QP i (RWC: writable only while the
 QP's ``CONTROL.ENABLE`` is 0).

@@ -3,7 +3,7 @@ Fragment sender specification
 
 ``rtx_sender`` takes event fragments from the fragment aggregator and sends
 them to the event builder as RoCEv2 RDMA WRITE Only packets over one 5 Gb/s
-uplink. It serves ``NUM_QP`` reliable-connection queue pairs (8 planned), keeps
+uplink. It serves ``NUM_QP`` reliable-connection queue pairs (6, see Sizing), keeps
 the last four packets of every QP for go-back-N replay, and runs its core at
 120 MHz. We harden it flat in IHP SG13G2 as the level ``rtx_base``. The
 revision with per-QP transmit pacing is hardened later as ``rtx_final`` in the
@@ -441,18 +441,28 @@ ICRC step                   seven XOR levels, about 3 ns (plan estimate)
 Sizing of NUM_QP
 ----------------
 
-``NUM_QP`` is planned at 8, and 6 to 8 is accepted after trial synthesis.
-Each QP removed drops one 1P macro (0.150 mm2) and its QP state. With an odd
-count one replay pair holds a single macro. The outline is set at RTL freeze
-for the value chosen.
+``NUM_QP`` was planned at 8, and 6 to 8 is accepted after trial synthesis.
+Each QP removed drops one 1P macro (0.150 mm2) and its QP state. We
+synthesized the full RTL at each value with the flow's synthesis settings
+(ORFS, ``ABC_AREA = 1``, slow corner) and counted logic cells, which leave out
+buffers, tie cells and macros (``scripts/count_cells.py`` on the synthesis
+statistics). Every value lies above the 29,000-cell estimate, and 6 comes
+nearest, so ``NUM_QP`` is 6. The block then holds eight macros: six 1P banks
+in three replay pairs and the two 2P FIFO halves.
 
-======  ==========  ===============  =====================  ==================
-NUM_QP  1P macros   Macro area mm2   Cells at synthesis     Run
-======  ==========  ===============  =====================  ==================
-8       8           1.502            not run yet            first synthesis
-7       7           1.352            not run yet
-6       6           1.202            not run yet
-======  ==========  ===============  =====================  ==================
+======  ==========  ===============  ============  =====  =====================================
+NUM_QP  1P macros   Macro area mm2   Logic cells   Flops  Run
+======  ==========  ===============  ============  =====  =====================================
+8       8           1.502            43,140        8,915  synthesis of commit 67ead02
+7       7           1.352            40,265        8,333  synthesis of commit 67ead02
+6       6           1.202            36,334        7,422  synthesis of commit 67ead02, chosen
+======  ==========  ===============  ============  =====  =====================================
+
+The count is 25% over the estimate at 6 QPs. The main contributors are the
+per-QP window comparators that keep the rewind in one cycle, the 12-word skid
+buffer of the output stage and the five-stage delay line of fresh payload
+words. The outline is derived at RTL freeze from the placed and routed base at
+this size.
 
 Protocol model
 --------------

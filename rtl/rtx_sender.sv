@@ -1,6 +1,6 @@
 // RoCEv2 event-fragment sender.
 module rtx_sender #(
-  parameter int NUM_QP       = 8,
+  parameter int NUM_QP       = 6,
   parameter int LINK_BUFFERS = 8
 ) (
   input  logic        clk_core,
