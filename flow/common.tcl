@@ -1,0 +1,7 @@
+set build_dir $::env(BUILD_DIR)
+set_thread_count $::env(NUM_CORES)
+
+# LIBRARIES
+define_corners slow fast
+foreach lib $::env(SLOW_LIB_FILES) { read_liberty -corner slow $lib }
+foreach lib $::env(FAST_LIB_FILES) { read_liberty -corner fast $lib }

@@ -1,0 +1,30 @@
+read_db $::env(CHECK_SOURCE_ODB)
+set block [ord::get_db_block]
+
+switch $::env(MUTATION) {
+  macro_orientation {
+    foreach inst [$block getInsts] {
+      if {[string match *g_bank*1*u_macro [$inst getName]]} {
+        $inst setPlacementStatus PLACED
+        $inst setOrient R0
+      }
+    }
+  }
+  pin_side {
+    set bpin [lindex [[$block findBTerm frag_valid] getBPins] 0]
+    set box [lindex [$bpin getBoxes] 0]
+    set layer [$box getTechLayer]
+    odb::dbBox_destroy $box
+    odb::dbBox_create $bpin $layer 0 2000000 1000 2000300
+  }
+  scan_chain {
+    foreach inst [$block getInsts] {
+      if {[string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+        [$inst findITerm SCD] disconnect
+        break
+      }
+    }
+  }
+}
+
+write_db $::env(CHECK_ODB)

@@ -1,0 +1,2 @@
+source flow/settings.tcl
+set signal_layers {Metal1 TopMetal2}
