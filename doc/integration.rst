@@ -28,8 +28,9 @@ Resets
 
 The three resets ``rst_core_n``, ``rst_ing_n`` and ``rst_axi_n`` are active
 low and may be asserted at any time. Each must be held for the minimum length
-given in *Interface of the fragment sender*, section Resets. A reset of one domain alone leaves the others running, so the neighbors must
-follow two rules:
+given in *Interface of the fragment sender*, section Resets. A reset of one
+domain alone leaves the others running, so the neighbors must follow two
+rules:
 
 * The MAC's transmit side is reset with ``rst_core_n``. A packet cut by the
   reset is then discarded in the MAC, and its buffers are free when the block
@@ -41,6 +42,10 @@ follow two rules:
 ``rst_axi_n`` drops a transfer in progress without a response. It must
 therefore be the reset of the fabric's AXI4-Lite port as well, as the AXI
 protocol expects of an interface reset.
+
+The responder at the event builder must acknowledge a duplicate packet again
+(an ACK for its expected PSN minus one). Otherwise a lost last ACK is never
+recovered and the QP retries until it stops.
 
 Local QP numbers
 ----------------

@@ -467,9 +467,68 @@ this size.
 Protocol model
 --------------
 
-The Murphi models of the go-back-N messages and of the retransmit and
-scheduler pipeline have not been run yet. Their results, the choices their
-writer had to make, and what each model leaves out will be entered here.
+The retransmit protocol was model-checked in Murphi before its RTL was
+written. ``make model`` runs both models with rumur (two threads, a five-minute
+limit each), and ``make model-fault`` runs four broken copies that must fail.
+Neither runs in CI.
+
+``model/gbn_messages.m`` covers the go-back-N messages at 2 QPs, a window of 2
+and 3-bit PSNs. Each QP has its oldest, next and limit PSNs and a credit limit,
+the packet and ACK channels lose messages but keep their order, the responder
+accepts only its expected PSN and may coalesce ACKs, and timeouts fire at any
+time while a PSN is outstanding. A message that a state does not expect is an
+error. It checks PSN and slot ownership, delivery of each data item exactly
+once and in order, and that every QP can always drain.
+
+``model/gbn_pipeline.m`` covers the retransmit and scheduler pipeline cycle by
+cycle: the per-QP PSNs and credit, the slot table, the registered ACK or NAK
+word, the grant, the round-robin pointer and the priority flags, with the
+same-cycle rules of *Interface of the fragment sender*. It checks O <= N <= L,
+the window of four, that no slot is reused while its PSN is outstanding, that a
+replay's header uses its own PSN's slot, and that every owed replay is sent once
+inputs stop.
+
+=========================  ================  ==========  ============
+Run                        Result            States      Time
+=========================  ================  ==========  ============
+gbn_messages               no error          3,125,856   100 to 116 s
+gbn_pipeline               no error          305,252     166 to 180 s
+model-fault, four copies   all four caught               8 s
+=========================  ================  ==========  ============
+
+The models settled these rules, which the RTL follows:
+
+* The grant taken from the registered NAK is made only when the NAK is taken
+  and its PSN differs from the limit. A NAK for the limit moves oldest and next
+  but has nothing to replay, and a grant for it would send a PSN that was never
+  sent.
+* A NAK that is not granted at once sets a priority flag for its QP, which
+  clears at that QP's grant or when it owes no replay. At a packet boundary the
+  flagged QPs go first in round-robin order, then a NAK of the same cycle, then
+  the round-robin order. A priority grant is always a replay.
+* ACK and NAK window tests use the oldest and limit PSNs held at the start of
+  the cycle, before a fresh grant in the same cycle moves the limit.
+* A rewind in the cycle of a grant of the same QP can send one PSN twice. This
+  costs a duplicate packet and nothing else.
+* Replays must not wait for end-to-end credit. With that wait, a packet sent
+  past the credit limit and lost is never replayed and the QP stalls, which the
+  pipeline model shows as a liveness violation.
+* The responder must acknowledge duplicates again, or a lost last ACK is never
+  recovered. This is a rule for the far end, stated in the integration notes.
+
+Each counterexample that the models found on the way is a bench case: a NAK
+that also moved the limit (fresh data then took a PSN owed a replay), replays
+held back by credit after a past-limit packet was lost, and a parallel grant
+for a NAK at the limit.
+
+The models leave out retry counting and exhaustion, fatal and RNR NAKs,
+disabled and absent QPs and head discards. The message model keeps one ACK or
+NAK in flight and credit of 0, 1 or unlimited. The pipeline model shifts each
+QP's PSNs so that oldest is 0 (PSN wrap is covered by the message model only),
+uses two-cycle packets, takes at most one timeout a cycle, and leaves out the
+payload reads and round-robin fairness. A QP that is NAKed at every boundary
+can hold off the others, and two NAKs within one packet time give the second
+a full packet of latency. These are covered by bench runs or stated as limits.
 
 RTL freeze
 ----------
