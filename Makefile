@@ -13,7 +13,7 @@ CELL_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp
 SRAM_MODELS := $(wildcard $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_*P_512x*_c2_bm_bist.v) \
                $(wildcard $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_*P_core_behavioral*.v)
 
-.PHONY: help lint bench mutants coverage ci early signoff model
+.PHONY: help lint bench mutants coverage ci
 
 help:
 	@echo "make lint       Verilator lint of the RTL"
@@ -41,3 +41,8 @@ coverage:
 
 -include flow/flow.mk
 -include model/model.mk
+
+# CI
+# The test command of the README. Each step runs even when an earlier one fails.
+ci:
+	THREADS=$(THREADS) scripts/ci.sh

@@ -55,7 +55,30 @@
       "sync": false
     }
   ],
-  "bench": null,
+  "bench": {
+    "top": "rtx_tb",
+    "files": [
+      "tb/rtx_model.sv",
+      "tb/rtx_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload +seed=1",
+      "+test=stalls +seed=2",
+      "+test=nak +seed=3",
+      "+test=acks +seed=4",
+      "+test=timeout +seed=5",
+      "+test=ring +seed=6",
+      "+test=csr +seed=7",
+      "+test=reset_ingress +seed=8",
+      "+test=reset_core +seed=9",
+      "+test=reset_all +seed=10"
+    ]
+  },
   "spec": "doc/specification.rst",
   "model": "tb/rtx_model.sv",
   "macros": [
