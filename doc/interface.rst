@@ -409,7 +409,8 @@ Access rules:
 * A write with ``wstrb`` other than 0xF, a write to an RO register, a write to
   an RWD register while any QP is enabled, a write to an RWC register while its
   QP is enabled, and any access to an unmapped offset or to a QP index of
-  ``NUM_QP`` or more get SLVERR and change nothing. A read that gets SLVERR
+  ``NUM_QP`` or more get SLVERR and change nothing. An address whose bits
+  [1:0] are not 0 is unmapped. A read that gets SLVERR
   returns 0.
 * Reads have no side effects. Unused bits read 0.
 * The block takes one write and one read at a time. A write's address and data

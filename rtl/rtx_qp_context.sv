@@ -69,7 +69,7 @@ module rtx_qp_context #(
   assign index_valid = (reg_address[11:8] != 4'd0) & (32'(index) < NUM_QP);
   assign offset = reg_address[5:2];
   assign selected_enable = qp_enable[index[2:0]];
-  assign unmapped = offset == 4'hF;
+  assign unmapped = (offset == 4'hF) | (reg_address[1:0] != 2'd0);
   assign read_only = (offset == STATUS) | (offset >= PSN_OLDEST);
   assign connection = (offset >= DEST_IP) & (offset <= INITIAL_PSN);
   assign write_error = !index_valid | unmapped | read_only | (connection & selected_enable);
