@@ -94,7 +94,9 @@ module rtx_retransmit #(
 
   always @(posedge clk) begin
     for (int q = 0; q < NUM_QP; q++) begin
-      assert ((window[q] <= 3'd4) & (owed[q] <= window[q]));
+      if (rst_n) begin
+        assert ((window[q] <= 3'd4) & (owed[q] <= window[q]));
+      end
     end
   end
 

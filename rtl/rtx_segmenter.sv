@@ -167,7 +167,9 @@ module rtx_segmenter #(
   assign access_write_data = fifo_data;
 
   always @(posedge clk) begin
-    assert (!(read_access & write_access));
+    if (rst_n) begin
+      assert (!(read_access & write_access));
+    end
   end
 
   // FRESH DATA DELAY
@@ -230,7 +232,9 @@ module rtx_segmenter #(
   end
 
   always @(posedge clk) begin
-    assert (!fifo_read | (fifo_count != 10'd0));
+    if (rst_n) begin
+      assert (!fifo_read | (fifo_count != 10'd0));
+    end
   end
 
   // HEAD FRAGMENT

@@ -111,7 +111,9 @@ module rtx_tx_output #(
   end
 
   always @(posedge clk) begin
-    assert (occupancy <= 5'(CAPACITY));
+    if (rst_n) begin
+      assert (occupancy <= 5'(CAPACITY));
+    end
   end
 
 endmodule
