@@ -65,7 +65,7 @@
       "tb"
     ],
     "data": [],
-    "seconds": 40,
+    "seconds": 6,
     "plusargs": [
       "+test=workload +seed=1",
       "+test=stalls +seed=2",
@@ -76,7 +76,9 @@
       "+test=csr +seed=7",
       "+test=reset_ingress +seed=8",
       "+test=reset_core +seed=9",
-      "+test=reset_all +seed=10"
+      "+test=reset_all +seed=10",
+      "+test=reset_all +seed=3 +verilator+rand+reset+2 +verilator+seed+3",
+      "+test=mix +seed=11"
     ]
   },
   "spec": "doc/specification.rst",

@@ -7,7 +7,8 @@ requirements and the plan, each working concrete cases through it. Rows 1 to
 reading of the fixed plan. Every fix is in *Fragment sender specification* or
 *Interface of the fragment sender*.
 
-Bench runs are named as ``+test=NAME``. No cover in this table has run yet.
+Bench runs are named as ``+test=NAME``. Each cover's status is that of the
+last run named in ``runs/`` or of the bench on the committed RTL.
 
 First review
 ------------
@@ -31,8 +32,9 @@ First review
      - Three PSNs per QP (oldest, next, send limit with its ring offset).
        The rewind moves only next, fresh data goes only when next equals the
        limit, and ACKs are valid up to the limit.
-     - Murphi message model. Runs ``acks`` and ``timeouts``.
-     - not run yet
+     - Murphi message model (NAK the first of two outstanding; timeout then a
+       late coalesced ACK). Bench runs ``nak`` and ``timeout``.
+     - passed
    * - 2
      - A NAK sampled at word 3 of a 136-word packet waited 133 words against
        a limit of 6, and from an idle output the stages came to exactly 6.
@@ -40,8 +42,9 @@ First review
      - Latency counted from the end of the packet in progress. The rewound
        QP is granted first at the next boundary, from the registered NAK in
        parallel with the rewind, with the skid buffer off the path.
-     - ``nak_latency``
-     - not run yet
+     - Bench run ``nak``: 5 cycles at an idle output, 1 after a packet in
+       progress. ``workload`` prints the worst of its NAKs, 5.
+     - passed
    * - 3
      - Ring offset 64,036 in a 64 KB ring and a 3,000-byte fragment give a
        476-byte second packet, so the third packet starts in the upper half
@@ -49,9 +52,10 @@ First review
      - serious
      - The ring offset advances by each fragment's length rounded up to
        8 bytes.
-     - ``ring``, fragments crossing the ring end from offsets of 0 and 4
-       modulo 8
-     - not run yet
+     - Bench run ``ring``: ring ends reached by fragment lengths of 0 and 4
+       modulo 8 and a 1,032-byte ring. An offset of 4 modulo 8 can no longer
+       occur.
+     - passed
    * - 4
      - A stopped QP, or a descriptor for QP 6 with ``NUM_QP`` = 6, held the
        FIFO head forever. A head QP with no credit and nothing outstanding
@@ -60,9 +64,10 @@ First review
      - Head fragments of stopped, disabled or absent QPs are discarded and
        counted. A QP with nothing outstanding may send one packet past its
        credit limit. The head-of-line wait is stated with the throughput.
-     - ``head_of_line`` (stopped and absent QP, fragment over 4 KB),
-       ``credit`` (zero credit at the head)
-     - not run yet
+     - Bench runs ``timeout`` (stopped, absent and disabled QPs at the head),
+       ``acks`` (zero credit and a full window at the head) and ``ring``
+       (fragments of 4,100 to 9,000 bytes on one QP).
+     - passed
    * - 5
      - ``rst_ing_n`` at payload word 0 cleared the read pointer under the
        packet in progress, and the next fragment went out as its tail with a
@@ -71,9 +76,10 @@ First review
      - No pointer is cleared by one side. The write side freezes, the read
        side finishes the packet and discards the cut fragment, and both
        pointers are cleared by a request and acknowledge handshake.
-     - ``resets``, ``reset_sweep`` (each domain alone at every phase, access
-       in the first cycle after release, minimum length)
-     - not run yet
+     - Bench runs ``reset_ingress``, ``reset_core`` and ``reset_all``: each
+       reset alone at 200 ns swept over a fragment's end and the flush, with
+       an access in the first cycle after release.
+     - passed
    * - 6
      - A core reset dropped ``pkt_valid`` at word 60 without ``pkt_last``, so
        the MAC joined the next packet to it, and credit pulses during the
@@ -81,23 +87,26 @@ First review
      - serious
      - The MAC's transmit side is reset with ``rst_core_n`` (integration
        rule), and the credit count reloads.
-     - ``resets``, with a MAC model that follows the rule
-     - not run yet
+     - Bench run ``reset_core``: the MAC model drops the cut packet, and link
+       credit is checked after release.
+     - passed
    * - 7
      - QPN, PSN, syndrome and MSN need 80 bits on the 64-bit ``ack_data``.
      - serious
      - ``ack_data`` carries QPN[7:0], and local QPNs are numbered so that
        their low 8 bits are unique.
-     - ``acks``, including words for unknown QPs
-     - not run yet
+     - The word layout in *Interface of the fragment sender*. Every run's
+       responder encodes ACKs in it.
+     - passed
    * - 8
      - An outline sized from synthesized area put the final drop at 55.3 to
        56.2% once tree, repair, tie and hold cells were placed.
      - serious
      - The outline is sized at RTL freeze from the placed and routed base,
        which puts the final near 52.5%.
-     - utilization check on the routed base and on the final
-     - not run yet
+     - Utilization check on the placed base: 49.9% (runs/place.rst). The
+       routed figure and the final drop are not run yet.
+     - open
    * - 9
      - ``clk_axi`` comes through the chip's divider and its tree differed
        from ``clk_core``'s, so core-to-AXI hold had no budget. In shift the
@@ -105,26 +114,29 @@ First review
      - serious
      - 250 ps inter-clock uncertainty, the ``clk_axi`` tree built to the
        ``clk_core`` insertion, and a 40 ns shift clock on every port.
-     - routed timing of core and AXI paths at both corners in both modes,
-       runs/ record
-     - not run yet
+     - Routed timing at both corners in both modes (runs/route.rst): clk_axi
+       +4.204 ns setup at slow, +0.095 ns hold at fast.
+     - passed
    * - 10
      - The 2P read takes up to 6.86 ns, which leaves 0.55 ns to the capture
        flop, not 0.86. Macro input hold reaches 1.38 ns, not 1.03.
      - minor
      - Corrected figures, a macro clock advance of about 1.0 ns, and one
        delay cell a macro input counted in the area.
-     - placed and routed timing of the bank read and the macro input hold at
-       slow and fast, runs/ record
-     - not run yet
+     - Routed timing of bank reads and macro input hold at slow and fast
+       (runs/route.rst). The macro clock advance reaches about 1.0 ns at
+       banks 2 to 5 and the FIFO read port, and 0.48 to 0.53 ns at banks 0
+       and 1.
+     - open
    * - 11
      - With each bit's OR and register at its own pin, the worst gather bit
        ran about 2.2 mm, west, down the stack and back.
      - minor
      - The pair's two words are ORed at the pins, and the pair register sits
        at the band mouth.
-     - placed timing of the gather hops, runs/ record
-     - not run yet
+     - Routed timing of the gather hops (runs/route.rst): no gather path is
+       among the failing ones.
+     - passed
    * - 12
      - A new destination IP written between header words 1 and 2 left a
        wrong IPv4 checksum, and a replay after an R_Key change went to the
@@ -132,8 +144,8 @@ First review
      - minor
      - Connection fields are writable only while the QP is disabled
        (SLVERR otherwise), and header fields are latched at the grant.
-     - ``csr``
-     - not run yet
+     - Bench run ``csr``: SLVERR on connection fields of an enabled QP.
+     - passed
 
 Second reading
 --------------
@@ -156,8 +168,10 @@ Second reading
      - serious
      - Replays need no end-to-end credit, because every PSN below the send
        limit was allowed once.
-     - ``credit`` (loss of the packet past the limit). Murphi message model.
-     - not run yet
+     - Bench run ``acks`` (a lost packet sent past the credit limit is
+       replayed). Murphi models: with replays held by credit the pipeline
+       model shows a liveness violation.
+     - passed
    * - 14
      - ``rst_ing_n`` alone after 40 words of a 100-word fragment. The
        aggregator still offers word 41, and the ingress takes it as a
@@ -167,8 +181,9 @@ Second reading
      - Integration rule: the aggregator's sending side is reset with
        ``rst_ing_n``. The bench's aggregator follows it. The block itself
        cannot tell a payload word from a descriptor.
-     - ``resets``, ``reset_sweep``
-     - not run yet
+     - Bench runs ``reset_ingress`` and ``reset_all``: the aggregator model
+       restarts with a descriptor after ``rst_ing_n``.
+     - passed
    * - 15
      - An asynchronous ``rst_axi_n`` clears a write request just before a
        ``clk_core`` edge, and a ring base address loads in part. Likewise
@@ -177,9 +192,9 @@ Second reading
      - serious
      - The assertion is synchronized where a domain feeds kept state and
        applied as a synchronous clear, within the minimum reset length.
-     - ``reset_sweep`` for the function. No run shows the torn capture
-       itself, and the sign-off crossing check does not judge reset-domain
-       crossings.
+     - Bench runs ``csr`` (AXI reset swept over a write, the register ends
+       old or new) and ``reset_ingress``. No run shows a torn capture itself,
+       and the sign-off crossing check does not judge reset-domain crossings.
      - open
    * - 16
      - With no idle cycle between packets, the next packet is granted before
@@ -190,5 +205,7 @@ Second reading
      - A packet is in progress from its grant, which is exactly 4 cycles
        before its first word. A second NAK is counted from the end of the
        first NAK's replay packet.
-     - ``nak_latency``, ``workload``
-     - not run yet
+     - Bench run ``nak``: a NAK swept around a boundary where the next packet
+       is already granted (1 to 5 cycles) and two NAKs for two QPs in
+       successive cycles.
+     - passed

@@ -9,8 +9,15 @@ first RTL, 8 QPs            before      placement   -2.711     -3354            
 8 QPs                       67ead02     placement   +0.022     0                -0.458    n/a       n/a  54.4%
 6 QPs, 1080 x 4320          67ead02     placement   -0.033     -0.041           -0.457    n/a       n/a  44.1%
 6 QPs, 1015.2 x 4060.8      1c99973     placement   +0.011     0                -0.452    n/a       n/a  49.9%
+6 QPs, band 100, FastRoute  1c99973+    global rt   n/a        n/a              n/a       5155      n/a  49.9%
+band 140, pin edges moved   1c99973+    routed      -1.103     -11.1            -0.203    0         0    49.9%
+repair in route session     1c99973+    GDS         -0.232     -0.778           +0.016    0         0    49.9%
 ==========================  ==========  ==========  =========  ===============  ========  ========  ===  ===========
 
-WNS, TNS and hold are clk_core in func at the slow corner, before the clock
-tree, so hold is the ideal-clock figure at the SRAM inputs. Records:
-``synth_num_qp.rst`` (the choice of ``NUM_QP``), ``place.rst`` (placement).
+WNS and TNS are clk_core in func at the slow corner. Hold is the worst of
+clk_core in func: before the tree it is the ideal-clock figure at the SRAM
+inputs, after routing the fast corner with extracted parasitics. DRC is the
+router's count. "1c99973+" marks flow scripts that were not committed yet at
+the time of the run (they are in the commit that adds ``route.rst``).
+Records: ``synth_num_qp.rst`` (the choice of ``NUM_QP``), ``place.rst``
+(placement), ``route.rst`` (clock tree, routing and GDS).

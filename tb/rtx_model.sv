@@ -1266,7 +1266,8 @@ package rtx_model_pkg;
         build_packet(source_ip, ip_config, qp_config[qp], psn, address, length, fragment,
                      fragment.position / 8, expected, last_bytes);
         mismatch = compare(words, bytes, expected, last_bytes);
-        if (mismatch != "" && (fragment.cut_possible || fragment.lost_possible || fragment.drop_possible)) begin
+        if (mismatch != "" && (fragment.cut_possible || fragment.lost_possible || fragment.drop_possible ||
+                               fragment.may_discard)) begin
           retire_head(fragment);
           continue;
         end

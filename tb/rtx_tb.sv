@@ -8,9 +8,9 @@ module rtx_tb;
   logic        clk_core = 1'b0;
   logic        clk_ing = 1'b0;
   logic        clk_axi = 1'b0;
-  logic        rst_core_n = 1'b0;
-  logic        rst_ing_n = 1'b0;
-  logic        rst_axi_n = 1'b0;
+  logic        rst_core_n = 1'b1;                 // asserted at 50 ns, see start_block
+  logic        rst_ing_n = 1'b1;
+  logic        rst_axi_n = 1'b1;
 
   // FRAGMENT INGRESS
   logic        frag_valid;
@@ -723,7 +723,6 @@ module rtx_tb;
   int     link_low;
   int     link_grant_index;
   int     link_pulse_index;
-  bit     ack_after_reset;   // the next ACK word lands on a core just out of reset
 
   always @(posedge clk_core) begin
     if (!rst_core_n)
@@ -1231,7 +1230,7 @@ module rtx_tb;
   endfunction
 
   function automatic bit link_free(longint from, longint to);
-    // MAC buffers are free when the credit lower bound stayed above zero
+    // MAC buffers free at every cycle
     for (longint cycle = from; cycle <= to; cycle++)
       if (cycle < 1 || cycle > link_free_log.size() || !link_free_log[cycle - 1])
         return 0;

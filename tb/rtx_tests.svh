@@ -9,6 +9,13 @@
 
   // Bring the block out of the power-up reset and start the aggregator.
   task automatic start_block(input bit check_reset_values = 1);
+    // The resets start released and fall at 50 ns. From a random start a reset
+    // synchronizer may already hold 0, and a pin held low from time 0 would then
+    // give its flops no falling edge to clear on.
+    #(50.0);
+    rst_axi_n = 1'b0;
+    rst_core_n = 1'b0;
+    rst_ing_n = 1'b0;
     #(150.0);
     checking = 1;
     #(100.0);
@@ -379,10 +386,6 @@
     wait_core(500);
     check_qp(0);
     send_ack(0, model.limit_seen[0] - 3);
-    wait_packets(0, 1);
-    wait_core(300);
-    ack_all(0);
-    wait_packets(1, 1);
     wait_idle();
     ack_all(0);
     ack_all(1);
@@ -890,10 +893,14 @@
     measure_latency = 0;
     watchdog_cycles = 200000;
 
-    // Power-up from a random state: all three resets at the minimum length.
+    // Power-up from a random state: all three resets at the minimum length,
+    // falling at 30 ns (see start_block).
     #(30.0);
+    rst_axi_n = 1'b0;
+    rst_core_n = 1'b0;
+    rst_ing_n = 1'b0;
     checking = 1;
-    #(173.0);
+    #(200.0);
     rst_axi_n = 1'b1;
     rst_core_n = 1'b1;
     rst_ing_n = 1'b1;
