@@ -92,13 +92,22 @@ module rtx_retransmit #(
                            5'd0, fatal[q], exhausted[q], stopped[q]};
   end
 
+`ifdef VERILATOR
+  // Simulation checks only. They start once the reset has been seen, since
+  // the state before it is arbitrary.
+  logic check_window = 1'b0;
+
   always @(posedge clk) begin
+    if (!rst_n) begin
+      check_window <= 1'b1;
+    end
     for (int q = 0; q < NUM_QP; q++) begin
-      if (rst_n) begin
+      if (check_window & rst_n) begin
         assert ((window[q] <= 3'd4) & (owed[q] <= window[q]));
       end
     end
   end
+`endif
 
   assign psn_oldest = oldest;
   assign psn_next = next;

@@ -166,11 +166,20 @@ module rtx_segmenter #(
   assign access_address = {granted_slot, write_access ? write_slot.word : read_slot.word};
   assign access_write_data = fifo_data;
 
+`ifdef VERILATOR
+  // Simulation checks only. They start once the reset has been seen, since
+  // the state before it is arbitrary.
+  logic check_bank = 1'b0;
+
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      check_bank <= 1'b1;
+    end
+    if (check_bank & rst_n) begin
       assert (!(read_access & write_access));
     end
   end
+`endif
 
   // FRESH DATA DELAY
   logic [63:0] delay_line [DELAY];
@@ -231,11 +240,20 @@ module rtx_segmenter #(
     end
   end
 
+`ifdef VERILATOR
+  // Simulation checks only. They start once the reset has been seen, since
+  // the state before it is arbitrary.
+  logic check_pop = 1'b0;
+
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      check_pop <= 1'b1;
+    end
+    if (check_pop & rst_n) begin
       assert (!fifo_read | (fifo_count != 10'd0));
     end
   end
+`endif
 
   // HEAD FRAGMENT
   // Only the lead pops while a packet of the head is in flight. A discard or a

@@ -110,10 +110,19 @@ module rtx_tx_output #(
     end
   end
 
+`ifdef VERILATOR
+  // Simulation checks only. They start once the reset has been seen, since
+  // the state before it is arbitrary.
+  logic check_occupancy = 1'b0;
+
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      check_occupancy <= 1'b1;
+    end
+    if (check_occupancy & rst_n) begin
       assert (occupancy <= 5'(CAPACITY));
     end
   end
+`endif
 
 endmodule
