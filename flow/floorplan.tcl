@@ -32,10 +32,9 @@ make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
 
 # ROUTING LAYERS
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
-set_global_routing_layer_adjustment Metal1 0.80
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.50
-set_global_routing_layer_adjustment Metal4-Metal5 0.15
+foreach {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
 
 # MACRO STACK
 # Replay banks and FIFO halves are found by master, then ordered by instance name. From north to
@@ -77,13 +76,31 @@ proc row_below {y} {
   return [expr {$core_bottom + floor(($y - $core_bottom) / $row_height + 1e-6) * $row_height}]
 }
 
+# The global router's tiles are squares of $gcell_size from the origin. A pin edge on a tile line
+# leaves the pins' tile wholly under the macro, with no room to reach 200 pins, so each macro moves
+# down by rows until most of its pin tile lies in the band.
+proc pin_tile_open {edge pins_on_top} {
+  global gcell_size
+  set offset [expr {fmod($edge, $gcell_size)}]
+  if {$pins_on_top} {
+    return [expr {$offset > 0.3 && $offset <= 0.4 * $gcell_size}]
+  }
+  return [expr {$offset >= 0.6 * $gcell_size}]
+}
+
 set top $stack_top
 foreach pair $pairs {
   lassign $pair upper lower
   set upper_height [expr {[[$upper getMaster] getHeight] / double($dbu)}]
   set lower_height [expr {[[$lower getMaster] getHeight] / double($dbu)}]
   set upper_y [row_below [expr {$top - $upper_height}]]
+  while {![pin_tile_open $upper_y 0]} {
+    set upper_y [expr {$upper_y - $row_height}]
+  }
   set lower_y [row_below [expr {$upper_y - $pair_band - $lower_height}]]
+  while {![pin_tile_open [expr {$lower_y + $lower_height}] 1]} {
+    set lower_y [expr {$lower_y - $row_height}]
+  }
   foreach {inst y orient} [list $upper $upper_y R0 $lower $lower_y MX] {
     set x [expr {$core_right - [[$inst getMaster] getWidth] / double($dbu)}]
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact

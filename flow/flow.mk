@@ -20,12 +20,16 @@ ORFS_OUT = $(PLATFORM)/$(DESIGN_NICKNAME)/base
 
 .DELETE_ON_ERROR:
 .SECONDARY:
-.PHONY: synth floorplan pdn place ci-place check-floorplan check-floorplan-fault openroad FORCE
+.PHONY: synth floorplan pdn place cts grt route gds ci-place check-floorplan check-floorplan-fault openroad FORCE
 
 synth: $(BUILD_DIR)/1_synth.v
 floorplan: $(BUILD_DIR)/2_floorplan.odb
 pdn: $(BUILD_DIR)/3_pdn.odb
 place: $(BUILD_DIR)/reports/4_place_func.txt $(BUILD_DIR)/reports/4_place_shift.txt $(BUILD_DIR)/4_place.png
+cts: $(BUILD_DIR)/5_cts.odb
+grt: $(BUILD_DIR)/6_1_grt.odb $(BUILD_DIR)/6_1_congestion.png
+route: $(BUILD_DIR)/reports/6_final_func.txt $(BUILD_DIR)/reports/6_final_shift.txt $(BUILD_DIR)/6_final.png
+gds: $(BUILD_DIR)/6_final.gds
 
 # STAGE RULES
 # Each stage keeps the hash of its inputs' content and reruns only when that hash changes, so a
@@ -102,6 +106,56 @@ $(BUILD_DIR)/4_place.png: $(BUILD_DIR)/hash/picture
 	echo 'read_db $(BUILD_DIR)/4_place.odb; write_def $(BUILD_DIR)/4_place.def' | $(OPENROAD_EXE) -no_init -no_splash -exit > /dev/null
 	$(PYTHON_EXE) flow/picture.py $(BUILD_DIR)/4_place.def $@
 	rm $(BUILD_DIR)/4_place.def
+
+# CLOCK TREE
+$(BUILD_DIR)/hash/cts: FORCE | $(BUILD_DIR)/4_place.odb
+	$(call input_hash,$(BUILD_DIR)/4_place.odb flow/cts.tcl $(FUNC_SDC))
+
+$(BUILD_DIR)/5_cts.odb: $(BUILD_DIR)/hash/cts
+	$(call run_stage,flow/cts.tcl,5_cts)
+
+# GLOBAL ROUTE
+$(BUILD_DIR)/hash/global_route: FORCE | $(BUILD_DIR)/5_cts.odb
+	$(call input_hash,$(BUILD_DIR)/5_cts.odb flow/global_route.tcl $(FUNC_SDC))
+
+$(BUILD_DIR)/6_1_grt.odb: $(BUILD_DIR)/hash/global_route
+	$(call run_stage,flow/global_route.tcl,6_1_grt)
+
+# The congestion map needs the global router's grid, so the picture is drawn in a session of its own.
+$(BUILD_DIR)/hash/congestion: FORCE | $(BUILD_DIR)/6_1_grt.odb
+	$(call input_hash,$(BUILD_DIR)/6_1_grt.odb flow/congestion.tcl)
+
+$(BUILD_DIR)/6_1_congestion.png: $(BUILD_DIR)/hash/congestion
+	$(call run_stage,-gui flow/congestion.tcl,6_1_congestion,QT_QPA_PLATFORM=offscreen)
+
+# DETAILED ROUTE
+$(BUILD_DIR)/hash/route: FORCE | $(BUILD_DIR)/6_1_grt.odb
+	$(call input_hash,$(BUILD_DIR)/6_1_grt.odb flow/route.tcl)
+
+$(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/hash/route
+	$(call run_stage,flow/route.tcl,6_final)
+
+$(BUILD_DIR)/hash/final_report_%: FORCE | $(BUILD_DIR)/6_final.odb
+	$(call input_hash,$(BUILD_DIR)/6_final.odb flow/report.tcl $(MODE_SDC))
+
+$(BUILD_DIR)/reports/6_final_%.txt: $(BUILD_DIR)/hash/final_report_%
+	$(call run_stage,flow/report.tcl,6_final_report_$*,STAGE=6_final MODE=$*)
+
+$(BUILD_DIR)/hash/final_picture: FORCE | $(BUILD_DIR)/6_final.odb
+	$(call input_hash,$(BUILD_DIR)/6_final.def flow/picture.py)
+
+$(BUILD_DIR)/6_final.png: $(BUILD_DIR)/hash/final_picture
+	$(PYTHON_EXE) flow/picture.py $(BUILD_DIR)/6_final.def $@
+
+# GDS
+# KLayout streams the routed DEF and merges the cells' and SRAMs' own layouts.
+$(BUILD_DIR)/hash/gds: FORCE | $(BUILD_DIR)/6_final.odb
+	$(call input_hash,$(BUILD_DIR)/6_final.def flow/stream.py $(GDS_FILES))
+
+$(BUILD_DIR)/6_final.gds: $(BUILD_DIR)/hash/gds
+	@start=$$(date +%s); \
+	$(PYTHON_EXE) flow/stream.py $(BUILD_DIR)/6_final.def $@ $(DESIGN_NAME) > $(BUILD_DIR)/logs/6_final_gds.log 2>&1 || { tail -20 $(BUILD_DIR)/logs/6_final_gds.log; exit 1; }; \
+	echo "6_final_gds $$(( $$(date +%s) - start )) s" | tee -a $(BUILD_DIR)/logs/times.txt
 
 # CI THROUGH GLOBAL PLACEMENT
 # Fails, in either mode, on an unconstrained endpoint, an SDC name that matches nothing, an

@@ -1,0 +1,158 @@
+source flow/common.tcl
+source flow/settings.tcl
+read_db $build_dir/4_place.odb
+read_sdc constraints/rtx_func.sdc
+
+# The scan controls stay free in the flow, so shift paths get their hold repair too.
+unset_case_analysis [get_ports {scan_en scan_mode}]
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_dont_use $::env(DONT_USE_CELLS)
+set block [ord::get_db_block]
+
+# MACRO CLOCK PINS
+# The SRAM clock pins are taken off their clocks while the tree is built, and each is hung back on
+# the tree afterwards at a point that arrives about 1.0 ns before the registers.
+set macro_clock_pins {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getName] ni {A_CLK B_CLK} || [$iterm getNet] eq "NULL"} continue
+    lappend macro_clock_pins [list $iterm [[$iterm getNet] getName]]
+    $iterm disconnect
+  }
+}
+
+# CLOCK TREES
+# IHP's fanout limit of 8 holds on clock nets too, so leaf clusters take 8 sinks at most.
+clock_tree_synthesis -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
+  -sink_clustering_max_diameter $cts_cluster_diameter -distance_between_buffers $cts_buffer_distance \
+  -obstruction_aware -repair_clock_nets
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+source /opt/signoff/sdc.tcl
+set ::clock_tree_built 1
+
+# Arrival of a clock pin at the slow or fast corner, in ns.
+proc clock_arrival {pin corner} {
+  set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+  dict for {clock corners} $arrivals { return [expr {[dict get $corners $corner] * 1e9}] }
+  return ""
+}
+
+# Buffers of a clock's tree with their output pin, position and slow arrival.
+proc tree_buffers {port} {
+  set found {}
+  set nets [list [[ord::get_db_block] findNet $port]]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
+      set output [$inst findITerm X]
+      if {[$output getNet] eq "NULL"} continue
+      lappend nets [$output getNet]
+
+      # A net that already drives 8 pins can take no tap.
+      if {[llength [[$output getNet] getITerms]] > 8} continue
+      set pin [get_pins [$inst getName]/X]
+      lappend found [list [$output getNet] {*}[$inst getLocation] [clock_arrival $pin slow]]
+    }
+  }
+  return $found
+}
+
+# MACRO CLOCK TAPS
+# Each macro gets a buffer on the tree net whose arrival, plus the buffer and its wire, lands
+# nearest the target. The wire estimate is the Elmore delay of the clock wire RC from setRC.tcl.
+set dbu [$block getDbUnitsPerMicron]
+set tap 0
+set buffers {}
+foreach entry $macro_clock_pins {
+  lassign $entry iterm port
+  set target [expr {[mean_clock_arrival $port slow] - $macro_clock_advance}]
+  set box [$iterm getBBox]
+  set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  if {![dict exists $buffers $port]} { dict set buffers $port [tree_buffers $port] }
+  set best ""
+  set best_cost 1e9
+  foreach buffer [dict get $buffers $port] {
+    lassign $buffer net x y arrival
+    set length [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
+    set estimate [expr {$arrival + 0.12 + 0.5 * 2.486e-3 * 1.448e-4 * $length * $length}]
+    set cost [expr {abs($estimate - $target) + $length / 5000.0}]
+    if {$cost < $best_cost} {
+      set best_cost $cost
+      set best [list $net $x $y]
+    }
+  }
+  lassign $best net x y
+  set pin_name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  set tree_net [get_nets -of_objects [get_pins [[[$net getFirstOutput] getInst] getName]/X]]
+  make_instance macro_clock_tap_$tap sg13g2_buf_16
+  set tap_net [make_net macro_clock_$tap]
+  connect_pin $tree_net [get_pins macro_clock_tap_$tap/A]
+  connect_pin $tap_net [get_pins macro_clock_tap_$tap/X]
+  connect_pin $tap_net [get_pins $pin_name]
+  place_inst -name macro_clock_tap_$tap -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] -status PLACED
+  incr tap
+}
+estimate_parasitics -placement
+
+# AXI TREE
+# clk_axi is timed with clk_core, so its tree is lengthened at the root by a chain of buffers until
+# its mean register arrival meets clk_core's at the slow corner.
+set axi_port [$block findNet clk_axi]
+proc lengthen_root {net name} {
+  set loads [lmap iterm [$net getITerms] { if {[$iterm isInputSignal]} { get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" } else continue }]
+  set box [[lindex [$net getBTerms] 0] getBBox]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  insert_buffer -net [$net getName] -load_pins $loads -buffer_cell sg13g2_buf_4 \
+    -location [list [expr {[$box xMax] / double($dbu) + 20}] [expr {[$box yMin] / double($dbu)}]] -buffer_name $name
+}
+set axi_gap [expr {[mean_clock_arrival clk_core slow] - [mean_clock_arrival clk_axi slow]}]
+lengthen_root $axi_port clk_axi_delay_0
+estimate_parasitics -placement
+set axi_step [expr {$axi_gap - ([mean_clock_arrival clk_core slow] - [mean_clock_arrival clk_axi slow])}]
+set axi_count [expr {max(1, round($axi_gap / $axi_step))}]
+for {set index 1} {$index < $axi_count} {incr index} {
+  lengthen_root $axi_port clk_axi_delay_$index
+}
+estimate_parasitics -placement
+
+# TREE REPORT
+foreach clock {clk_core clk_ing clk_axi} {
+  puts [format "clock %s mean register arrival: slow %.3f ns, fast %.3f ns" $clock \
+    [mean_clock_arrival $clock slow] [mean_clock_arrival $clock fast]]
+}
+foreach entry $macro_clock_pins {
+  lassign $entry iterm port
+  set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+  puts [format "macro clock %s: advance %.3f ns at slow, %.3f ns at fast" [get_full_name $pin] \
+    [expr {[mean_clock_arrival $port slow] - [clock_arrival $pin slow]}] \
+    [expr {[mean_clock_arrival $port fast] - [clock_arrival $pin fast]}]]
+}
+
+# CONSTRAINTS WITH THE TREE
+# Port budgets now count from the mean register arrival.
+read_sdc constraints/rtx_func.sdc
+unset_case_analysis [get_ports {scan_en scan_mode}]
+estimate_parasitics -placement
+
+# TIMING REPAIR
+# Both corners are loaded, so setup and hold are repaired at slow and fast together.
+repair_design
+repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin -skip_last_gasp
+
+# DETAILED PLACEMENT
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+global_connect
+write_db $build_dir/5_cts.odb
