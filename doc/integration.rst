@@ -60,11 +60,15 @@ Supply
 ------
 
 The block's supply pins are its TopMetal1 vertical straps, for supply and
-ground. The strap pitch is set by the grid script (see flow/). TopMetal2 is
-free over the whole block, and the chip's TopMetal2 straps feed the TopMetal1
-straps through vias where they cross. The block keeps its static drop within
-3% of the supply from its TopMetal1 pins. The drop in the chip's grid adds to
-this, so the chip's budget must cover both levels.
+ground. VSS straps stand at x = 18.4 um and VDD straps at x = 56.2 um, each net
+repeating every 75.6 um (``flow/pdn.tcl``). TopMetal2 is free over the whole
+block, and the chip's TopMetal2 straps feed the TopMetal1 straps through vias
+where they cross. The block's sign-off models the chip's straps as horizontal,
+VDD and VSS in turn 100 um apart, so that each net is fed every 200 um along
+every TopMetal1 strap. With that feed the routed base dropped 0.165% on the
+workload run (69.4 mW, power and drop checks of the sign-off on the routed
+database of the first full run). The drop in the chip's grid adds to the
+block's, so the chip's 3% must be shared between the two levels.
 
 Pins
 ----
