@@ -2,7 +2,7 @@ Clock tree, routing and GDS of rtx_base
 =======================================
 
 The runs continue the last placement of ``place.rst`` (six QPs, 1015.2 x
-4060.8 um) with ``make -f flow/flow.mk route gds`` on 8 threads: ``5_cts``
+4060.8 um, RTL of commit b22e2a7, flow scripts as committed in 9c0f735) with ``make -f flow/flow.mk route gds`` on 8 threads: ``5_cts``
 (``flow/cts.tcl``), ``6_1_grt`` (``flow/global_route.tcl``), ``6_final``
 (``flow/route.tcl``: global and detailed route, timing repair on extracted
 parasitics in the same session, antenna rounds) and the GDS

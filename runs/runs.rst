@@ -12,6 +12,7 @@ first RTL, 8 QPs            before      placement   -2.711     -3354            
 6 QPs, band 100, FastRoute  1c99973+    global rt   n/a        n/a              n/a       5155      n/a  49.9%
 band 140, pin edges moved   1c99973+    routed      -1.103     -11.1            -0.203    0         0    49.9%
 repair in route session     1c99973+    GDS         -0.232     -0.778           +0.016    0         0    49.9%
+first full sign-off         9c0f735     sign-off    -0.743     -20.1            +0.016    0         0    52.4%
 ==========================  ==========  ==========  =========  ===============  ========  ========  ===  ===========
 
 WNS and TNS are clk_core in func at the slow corner. Hold is the worst of
@@ -20,4 +21,6 @@ inputs, after routing the fast corner with extracted parasitics. DRC is the
 router's count. "1c99973+" marks flow scripts that were not committed yet at
 the time of the run (they are in the commit that adds ``route.rst``).
 Records: ``synth_num_qp.rst`` (the choice of ``NUM_QP``), ``place.rst``
-(placement), ``route.rst`` (clock tree, routing and GDS).
+(placement), ``route.rst`` (clock tree, routing and GDS), ``signoff_first.rst``
+(the first full sign-off run, whose slack is sign-off's own extraction with
+maximum RC).
