@@ -22,5 +22,5 @@ mutant                                                              test that sh
 ``rtx_retransmit.sv`` QP 1 exhaust inverted                         retry exhaustion on every QP
 ==================================================================  ===============================================
 
-The first two survived in the general draw and the other five in the control
+The first three survived in the general draw and the other four in the control
 draw. None of them was removed by a change to the design or the draw.
