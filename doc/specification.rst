@@ -327,56 +327,63 @@ plus macros, over the core area.
 Outline
 ~~~~~~~
 
+The plan sized the core for 8 QPs: (1.502 mm2 of macros + about 0.86 mm2 of
+placed cells) / 0.51 = 4.63 mm2, about 1,075 x 4,300 um. With ``NUM_QP`` at 6
+(see Sizing of NUM_QP) we derived it again from the first placement at six QPs
+(``runs/place.rst``):
+
 =======================================  ==============  =============================
 Item                                     Area (mm2)      Source
 =======================================  ==============  =============================
-replay banks, 8 x 784.5 x 191.3 um       1.201           macro size
+replay banks, 6 x 784.5 x 191.3 um       0.901           macro size
 FIFO, 2 x 685.5 x 219.8 um               0.301           macro size
-macros                                   1.502
-standard cells at synthesis, with scan   about 0.70      plan estimate
-standard cells placed                    about 0.86      plan estimate
-core at 51% utilization                  4.63            (1.502 + 0.86) / 0.51
+macros                                   1.202
+standard cells placed                    0.832           placement, before the tree
+tree and hold cells at the macro inputs  about 0.04      estimate
+core at 51% utilization                  4.06            (1.202 + 0.87) / 0.51
 =======================================  ==============  =============================
 
-The placed figure adds the clock tree, repair buffers, about 2,200 tie cells
-and about 720 hold delay cells at the macro inputs (716 driven macro pins, one
-cell each). A 1:4 core of 4.63 mm2 is about 1,075 x 4,300 um. The final drop
-adds about 8% of logic, about 0.93 mm2 placed, so it lands near 52.5%
-((1.502 + 0.93) / 4.63), below the 55% limit.
+A 1:4 die of 1015.2 x 4060.8 um with a core inset of 4.8 um (ten sites) and
+3.78 um (one row) gives a core of 1005.6 x 4053.2 um, 4.075 mm2. The placed
+base came to 49.9% and the routed base to 52.4% (0.934 mm2 of cells), because
+repair after the tree and routing added more cells than estimated. The final
+drop adds about 8% of logic, about 0.08 mm2, which would give about 54.3% in
+this outline, under the 55% limit but with little margin.
 
-These are estimates until RTL freeze. At RTL freeze we re-derive the outline
-from the cell area of the placed and routed base, not from synthesis, and the
-outline then joins the locked targets.
+These figures stand until RTL freeze. At RTL freeze we derive the outline
+again from the cell area of the placed and routed base, and the outline then
+joins the locked targets.
 
 Macro stack
 ~~~~~~~~~~~
 
 The macros form one stack flush with the east edge. Each pair faces a shared
 band: the upper macro is R0 and the lower one MX, so both pin edges open onto
-the band. The band is 70 um at least, which gives these pair heights:
+the band. The bands are 140 um, and each pair is shifted down by whole rows so
+that its pin edge does not sit on a 7.2 um global-routing tile line, which left
+the pins' tile wholly under the macro (``runs/route.rst``). From north to south:
 
-=================  ==========================  ==========
+=================  ==========================  ====================
 Pair               Macros                      Height
-=================  ==========================  ==========
-replay pair 0      banks 0 and 1               452.7 um
-replay pair 1      banks 2 and 3               452.7 um
-replay pair 2      banks 4 and 5               452.7 um
-replay pair 3      banks 6 and 7               452.7 um
-FIFO pair          low and high halves         509.5 um
-=================  ==========================  ==========
+=================  ==========================  ====================
+replay pair 0      banks 0 and 1               about 523 um
+replay pair 1      banks 2 and 3               about 523 um
+replay pair 2      banks 4 and 5               about 523 um
+FIFO pair          low and high halves         about 580 um
+=================  ==========================  ====================
 
-The pairs run north to south in that order, so the FIFO pair lies next to the
-main logic. The stack takes 2,320 um of the 4,300 um height. Bands are widened
-where the height left over allows.
+The FIFO pair lies next to the main logic. The main logic fills the region
+south of the stack, about 1,000 x 1,900 um.
 
 A band holds the capture flops at the pins, the OR of the pair's two read
 words and the local write registers. It opens only west, into the spine, and
 the pair's gather register sits at the band mouth. This keeps each gather hop
 near 460 um and the mouth near 150 tracks (plan estimate).
 
-The west spine is about 290 um wide (784.5 + 290 = 1,075 um) and carries the
-vertical buses, the clock trunk and the ingress pipeline on Metal2 and Metal4.
-It widens by about 100 um beside the narrower FIFO macros.
+The west spine is about 221 um wide (1005.6 - 784.5) and carries the vertical
+buses and the ingress pipeline on Metal2 and Metal4. It widens by about 100 um
+beside the narrower FIFO macros. The clock trunk of the first routed run ran
+across the FIFO pair instead of in the spine (``runs/route.rst``).
 
 Main logic and pins
 ~~~~~~~~~~~~~~~~~~~
