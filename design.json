@@ -68,7 +68,6 @@
     "seconds": 6,
     "plusargs": [
       "+test=workload +seed=1",
-      "+test=stalls +seed=2",
       "+test=nak +seed=3",
       "+test=acks +seed=4",
       "+test=timeout +seed=5",
@@ -76,9 +75,10 @@
       "+test=csr +seed=7",
       "+test=reset_ingress +seed=8",
       "+test=reset_core +seed=9",
-      "+test=reset_all +seed=10",
       "+test=reset_all +seed=3 +verilator+rand+reset+2 +verilator+seed+3",
-      "+test=mix +seed=11"
+      "+test=mix +seed=11",
+      "+test=all_qps +seed=11",
+      "+test=priority +seed=12"
     ]
   },
   "spec": "doc/specification.rst",

@@ -8,19 +8,28 @@ runs added in commit 2cc9fb6 (a reset run from a random start and a mixed run)
 raised it to 27 of 30 (90%) and the control draw to 16 of 20 (80%), both over
 their bars (run of ``make ci`` on commit c637029).
 
-These survive, each with the test that should catch it:
+Two runs written against the seven survivors and three more that an earlier
+draw had shown (``all_qps`` and ``priority``, commit of this record) replaced the
+zero-start ``reset_all`` run, which the random-start one covers, and the
+``stalls`` run, whose long ``pkt_ready`` stalls ``ring``, ``all_qps`` and
+``priority`` also apply. With them the draws catch 29 of 30 (96.7%) and 18 of 20
+(90%) (``signoff run signoff/rtx_base.toml --only design,bench,mutants``). The
+new runs were also checked against hand-made copies of the RTL with each
+survivor patched in: they catch seven of ten.
+
+These three still survive:
 
 ==================================================================  ===============================================
-mutant                                                              test that should catch it
+mutant                                                              why no run catches it yet
 ==================================================================  ===============================================
-``rtx_csr.sv`` global decode, address bit 1 stuck at 0              SLVERR on unaligned offsets with every QP off
-``rtx_segmenter.sv`` ``skip_flight`` not reset                      core reset during a head discard
-``rtx_retransmit.sv`` QP 5 priority flag stuck at 1                 NAK on one QP while QP 5 owes a timeout replay
-``rtx_retransmit.sv`` QP 3 takes every ACK word                     all QPs on one initial PSN, with losses
-``rtx_retransmit.sv`` QP 2 state enable inverted at enable          re-enable with a new initial PSN on every QP
-``rtx_header_gen.sv`` header fields latched every cycle             tiny fragments alternating between QPs
-``rtx_retransmit.sv`` QP 1 exhaust inverted                         retry exhaustion on every QP
+``rtx_segmenter.sv`` ``skip_flight`` not reset                      stale returns after release land only in the
+                                                                    drain after the reset, where nothing is counted
+``rtx_retransmit.sv`` QP 3 takes every ACK word                     it changes only the clock-gate enable of QP 3's
+                                                                    state; the proof that no output sees it did not
+                                                                    finish, so it stays a survivor
+``rtx_header_gen.sv`` header fields latched every cycle             the latched fields come from registers that
+                                                                    change only while their QP is disabled
 ==================================================================  ===============================================
 
-The first three survived in the general draw and the other four in the control
-draw. None of them was removed by a change to the design or the draw.
+The reasons in the right column are reasoning from the RTL, not proofs. None of
+the survivors was removed by a change to the design or the draw.

@@ -1035,6 +1035,8 @@
     finish_traffic(0);
   endtask
 
+  `include "rtx_tests_more.svh"
+
   // ==========================================================================
   // DISPATCH
   // ==========================================================================
@@ -1050,6 +1052,8 @@
       "reset_ingress": test_reset_ingress();
       "reset_core":    test_reset_core();
       "reset_all":     test_reset_all();
+      "all_qps":       test_all_qps();
+      "priority":      test_priority();
       "mix":           test_mix();
       default:         fail($sformatf("unknown test %s", test_name));
     endcase

@@ -1,0 +1,383 @@
+  // ==========================================================================
+  // PER-QP CHECKS ON EVERY QP
+  // ==========================================================================
+  // An unaligned address is unmapped: SLVERR on write and read, read data 0.
+  // The model is not asked because the write must change nothing.
+  task automatic expect_unaligned_error(input int address);
+    int          response;
+    bit          done;
+    longint      cycle;
+    logic [31:0] value;
+    longint      address_cycle;
+    longint      response_cycle;
+    axi_write(address, $urandom, 4'hF, random_range(0, 2), response, done, cycle);
+    if (!done || response != 2)
+      fail($sformatf("write to unaligned 0x%03x: response %0d, expected SLVERR", address, response));
+    axi_read(address, value, response, done, address_cycle, response_cycle);
+    if (!done || response != 2 || value != 0)
+      fail($sformatf("read of unaligned 0x%03x: response %0d data 0x%08x, expected SLVERR and 0", address,
+                     response, value));
+  endtask
+
+  task automatic unaligned_accesses();
+    int addresses [10] = '{'h002, 'h006, 'h00A, 'h00E, 'h012, 'h046, 'h001, 'h007, 'h103, 'h003};
+    foreach (addresses[index])
+      expect_unaligned_error(addresses[index]);
+    for (int qp = 0; qp < model.num_qp; qp++) begin
+      expect_unaligned_error(QP_BASE + QP_STRIDE * qp + 2);
+      expect_unaligned_error(QP_BASE + QP_STRIDE * qp + 'h0A);
+      expect_unaligned_error(QP_BASE + QP_STRIDE * qp + 'h26);
+      expect_unaligned_error(QP_BASE + QP_STRIDE * qp + 'h15);
+    end
+    check_everything();
+  endtask
+
+  // Read one register and return its value; the model judges it as well.
+  task automatic read_value(input int address, output logic [31:0] value);
+    int     response;
+    bit     done;
+    longint address_cycle;
+    longint response_cycle;
+    axi_read(address, value, response, done, address_cycle, response_cycle);
+    if (done)
+      judge_read(address, value, response, address_cycle, response_cycle);
+    else
+      fail($sformatf("read of 0x%03x not served", address));
+  endtask
+
+  // Replays of lengths with every length bit from 2 to 10 set and clear. The
+  // lengths rotate so that each replay slot sees bit 6 set and clear.
+  task automatic replay_lengths(input int qp);
+    int          lengths [8] = '{4, 100, 12, 500, 132, 1020, 1024, 64};
+    logic [23:0] oldest;
+    logic [23:0] acked_limit;
+    for (int group = 0; group < 4; group++) begin
+      for (int index = 0; index < 4; index++)
+        void'(queue_fragment(qp, lengths[(4 * (group / 2) + index + group % 2) % 8], KIND_NORMAL));
+      wait_packets(qp, 4);
+      wait_idle();
+      oldest = model.limit_seen[qp] - 4;
+      send_nak(qp, oldest);
+      wait_packets(qp, 4);
+      wait_idle(200);
+      // a packet split at the ring end leaves a fifth one behind the window
+      acked_limit = model.limit_seen[qp];
+      ack_all(qp);
+      wait_idle(200);
+      if (model.limit_seen[qp] != acked_limit)
+        ack_all(qp);
+      wait_idle(10);
+    end
+  endtask
+
+  // Each ACK position in a full window with a finite credit code, then a
+  // duplicate and a beyond-limit ACK, each followed by the PSN registers.
+  task automatic ack_positions(input int qp);
+    int          base;
+    logic [23:0] oldest;
+    base = QP_BASE + QP_STRIDE * qp;
+    oldest = model.limit_seen[qp];
+    for (int position = 3; position >= 0; position--) begin
+      int missing;
+      missing = 4 - int'(24'(model.limit_seen[qp] - oldest));
+      for (int index = 0; index < missing; index++)
+        void'(queue_fragment(qp, 64, KIND_NORMAL));
+      wait_packets(qp, missing);
+      wait_idle(10);
+      send_ack(qp, oldest + 24'(position), random_range(4, 12));
+      wait_idle(10);
+      oldest = oldest + 24'(position) + 24'd1;
+      check_register(base + QP_PSN_OLDEST);
+      check_register(base + QP_PSN_NEXT);
+      check_register(base + QP_PSN_LIMIT);
+      check_register(base + QP_CREDIT_LIMIT);
+      check_register(base + QP_STATUS);
+    end
+    send_ack(qp, oldest - 24'd1, 5);
+    wait_idle(10);
+    check_register(REG_ACKS_IGNORED);
+    send_ack(qp, model.limit_seen[qp], 5);
+    wait_idle(10);
+    check_register(REG_ACKS_IGNORED);
+    check_qp(qp);
+
+    // unlimited credit again: one packet past the limit, then code 31
+    void'(queue_fragment(qp, 64, KIND_NORMAL));
+    wait_packets(qp, 1);
+    send_ack(qp, model.limit_seen[qp] - 1, 31);
+    wait_idle(10);
+  endtask
+
+  // Disable, new INITIAL_PSN, enable again while another QP's packet is
+  // stalled on the output, so that no grant point coincides with the enable.
+  task automatic enable_during_packet(input int qp, input logic [23:0] initial_psn);
+    int          other;
+    int          base;
+    longint      last_word;
+    logic [31:0] value;
+    other = (qp + 1) % model.num_qp;
+    base = QP_BASE + QP_STRIDE * qp;
+    void'(queue_fragment(other, 1024, KIND_NORMAL));
+    wait_packet_start(other, last_word);
+    ready_hold_low = 700;
+    disable_qp(qp);
+    write_register(base + QP_INITIAL_PSN, {8'($urandom), initial_psn});
+    enable_qp(qp);
+    read_value(base + QP_PSN_OLDEST, value);
+    if (value[23:0] != initial_psn)
+      fail($sformatf("QP %0d PSN_OLDEST 0x%06x after enable, INITIAL_PSN 0x%06x", qp, value[23:0], initial_psn));
+    read_value(base + QP_PSN_NEXT, value);
+    if (value[23:0] != initial_psn)
+      fail($sformatf("QP %0d PSN_NEXT 0x%06x after enable, INITIAL_PSN 0x%06x", qp, value[23:0], initial_psn));
+    read_value(base + QP_PSN_LIMIT, value);
+    if (value[23:0] != initial_psn)
+      fail($sformatf("QP %0d PSN_LIMIT 0x%06x after enable, INITIAL_PSN 0x%06x", qp, value[23:0], initial_psn));
+    read_value(base + QP_CREDIT_LIMIT, value);
+    if (value != {8'h00, initial_psn})
+      fail($sformatf("QP %0d CREDIT_LIMIT 0x%08x after enable, INITIAL_PSN 0x%06x", qp, value, initial_psn));
+    check_qp(qp);
+    ready_hold_low = 0;
+    wait_idle();
+    ack_all(other);
+
+    // first PSNs after the enable
+    void'(queue_fragment(qp, 200, KIND_NORMAL));
+    wait_packets(qp, 1);
+    send_ack(qp, model.limit_seen[qp] - 1, 31);
+    void'(queue_fragment(qp, 1028, KIND_NORMAL));
+    wait_packets(qp, 2);
+    ack_all(qp);
+    wait_idle();
+    if (expected_psn[qp] != initial_psn + 24'd3)
+      fail($sformatf("QP %0d delivered up to 0x%06x after enable at 0x%06x", qp, expected_psn[qp], initial_psn));
+  endtask
+
+  // Retry exhaustion of one QP by timeouts while the others keep sending.
+  task automatic exhaust_one(input int qp);
+    logic [31:0] value;
+    longint      start;
+    void'(queue_fragment(qp, 128, KIND_NORMAL));
+    wait_packets(qp, 1);
+    start = core_cycle;
+    while (core_cycle - start < 1600) begin
+      int other;
+      other = random_range(0, model.num_qp - 1);
+      if (other != qp) begin
+        void'(queue_fragment(other, random_range(1, 40) * 4, KIND_NORMAL));
+        wait_packets(other, 1);
+        send_ack(other, model.limit_seen[other] - 1, 31, 2);
+      end
+      wait_core(random_range(20, 80));
+    end
+    wait_idle();
+    read_value(QP_BASE + QP_STRIDE * qp + QP_STATUS, value);
+    if (value[1:0] != 2'b11)
+      fail($sformatf("QP %0d STATUS 0x%08x after timeouts past RETRY_LIMIT", qp, value));
+    for (int other = 0; other < model.num_qp; other++)
+      if (other != qp) begin
+        read_value(QP_BASE + QP_STRIDE * other + QP_STATUS, value);
+        if (value[1:0] != 2'b00)
+          fail($sformatf("QP %0d STATUS 0x%08x while only QP %0d ran out of retries", other, value, qp));
+      end
+    check_qp(qp);
+
+    // a stopped QP discards its head fragments; enable it again
+    void'(queue_fragment(qp, 64, KIND_NORMAL));
+    wait_idle();
+    settle(100, 20000, 0);
+    disable_qp(qp);
+    enable_qp(qp);
+    void'(queue_fragment(qp, 64, KIND_NORMAL));
+    wait_packets(qp, 1);
+    send_ack(qp, model.limit_seen[qp] - 1, 31);
+    wait_idle();
+  endtask
+
+  task automatic test_all_qps();
+    logic [23:0] shared_psn;
+    measure_throughput = 1;
+    measure_latency = 1;
+    watchdog_cycles = 300000;
+    start_block(1);
+    unaligned_accesses();
+
+    // Every QP on one INITIAL_PSN, so ACKs of one QP fall in the windows of all.
+    shared_psn = 24'($urandom);
+    configure_global(timer_value(15, 60, 7));
+    for (int qp = 0; qp < model.num_qp; qp++)
+      configure_qp(qp, random_range(512, 2048) * 8, shared_psn);
+    after_core_reset = 0;
+    responder_auto = 1;
+    coalesce = 2;
+    packet_loss_percent = 5;
+    ack_loss_percent = 3;
+    duplicate_ack_percent = 5;
+    stale_ack_percent = 5;
+    for (int index = 0; index < 60; index++)
+      void'(queue_fragment(random_range(0, model.num_qp - 1), random_length(0), KIND_NORMAL));
+    while (agg_busy())
+      wait_core(50);
+    wait_core(1000);
+    packet_loss_percent = 0;
+    ack_loss_percent = 0;
+    settle(300, 60000);
+    duplicate_ack_percent = 0;
+    stale_ack_percent = 0;
+    for (int qp = 0; qp < model.num_qp; qp++)
+      if (expected_psn[qp] != model.limit_seen[qp])
+        fail($sformatf("QP %0d delivered up to 0x%06x of 0x%06x", qp, expected_psn[qp], model.limit_seen[qp]));
+    check_everything();
+
+    // Replays of varied lengths and ACK positions, every QP.
+    write_register(REG_TIMER, TIMER_NONE);
+    responder_auto = 0;
+    for (int qp = 0; qp < model.num_qp; qp++) begin
+      replay_lengths(qp);
+      ack_positions(qp);
+    end
+
+    // Enable on a new INITIAL_PSN in mid-packet, every QP.
+    for (int qp = 0; qp < model.num_qp; qp++)
+      enable_during_packet(qp, qp == 2 ? 24'hFFFFFE : 24'(32'h10000 * (qp + 1) + $urandom % 4096 + 1));
+    check_everything();
+
+    // Back-to-back tiny packets alternating between QPs.
+    responder_auto = 1;
+    coalesce = 3;
+    ready_hold_low = 150;
+    for (int index = 0; index < 72; index++)
+      void'(queue_fragment(index % model.num_qp, index % 3 == 2 ? 8 : 4, KIND_NORMAL));
+    wait_core(400);
+    ready_low_percent = 40;
+    for (int index = 0; index < 72; index++)
+      void'(queue_fragment((index * 5) % model.num_qp, index % 2 == 0 ? 8 : 4, KIND_NORMAL));
+    wait_core(1500);
+    ready_low_percent = 0;
+    settle(200, 40000);
+
+    // Retry exhaustion, each QP in turn.
+    responder_auto = 0;
+    write_register(REG_TIMER, timer_value(7, 24, 2));
+    for (int qp = 0; qp < model.num_qp; qp++)
+      exhaust_one(qp);
+    write_register(REG_TIMER, TIMER_NONE);
+    finish_traffic();
+  endtask
+
+  // ==========================================================================
+  // NAK PRIORITY OVER OWED REPLAYS, RESETS IN MID-WORK
+  // ==========================================================================
+  // QP rewound owes replays without priority while a NAK for QP nacked
+  // arrives mid-packet: the NAKed QP goes first at the boundary. The QP whose
+  // fresh packet went last is chosen so that round-robin alone would pick the
+  // rewound QP first.
+  task automatic priority_round(input int rewound);
+    int          nacked;
+    int          last_fresh;
+    longint      last_word;
+    logic [23:0] rewound_oldest;
+    logic [23:0] nacked_oldest;
+    int          first_index;
+    int          replay_index;
+    longint      sample;
+    longint      start;
+    nacked = (rewound + 2) % model.num_qp;
+    last_fresh = (rewound + model.num_qp - 1) % model.num_qp;
+    fill_window(nacked, 1, 64);
+    rewound_oldest = model.limit_seen[rewound];
+    fill_window(rewound, 3, 1024);
+    fill_window(last_fresh, 1, 64);
+    wait_idle();
+    wait_core(60);
+    nacked_oldest = model.limit_seen[nacked] - 1;
+    first_index = log_first.size();
+    send_nak(rewound, rewound_oldest);
+    wait_packet_start(rewound, last_word);
+    wait_core(random_range(10, 100));
+    send_nak(nacked, nacked_oldest);
+    wait_idle();
+
+    // the packet in progress when the NAK was sampled, then the NAKed PSN
+    sample = nak_log_cycle[nak_log_cycle.size() - 1];
+    start = sample;
+    replay_index = -1;
+    for (int index = first_index; index < log_first.size(); index++) begin
+      if (log_first[index] <= sample + GRANT_LEAD && log_last[index] >= sample)
+        start = log_last[index];
+      else if (log_first[index] > sample + GRANT_LEAD && replay_index < 0)
+        replay_index = index;
+    end
+    if (replay_index < 0)
+      fail($sformatf("QP %0d: no packet after the NAK sampled at %0d", nacked, sample));
+    else if (log_qp[replay_index] != nacked || log_psn[replay_index] != nacked_oldest)
+      fail($sformatf("QP %0d PSN 0x%06x went out before QP %0d's NAKed PSN 0x%06x (QP %0d rewound)",
+                     log_qp[replay_index], log_psn[replay_index], nacked, nacked_oldest, rewound));
+    else if (log_first[replay_index] - start > 6)
+      fail($sformatf("NAK of QP %0d replayed %0d cycles after the packet in progress", nacked,
+                     log_first[replay_index] - start));
+    ack_all(rewound);
+    ack_all(nacked);
+    ack_all(last_fresh);
+    wait_idle();
+  endtask
+
+  // Core reset while a fragment of an absent QP is being discarded.
+  task automatic reset_in_discard(input int words_before);
+    rtx_fragment fragment;
+    fragment = queue_fragment(200 + words_before % 50, 4000, KIND_NORMAL);
+    while (agg_current != fragment || fragment.words_accepted < words_before)
+      @(posedge clk_ing);
+    #(real'(random_range(0, 8)) + 0.43);
+    reset_pulse(1, 200.0);
+    recover_core();
+    open_credit();
+    background_traffic(4);
+    wait_core(300);
+  endtask
+
+  // A short or long fragment just before a reset, so its count is crossing.
+  task automatic reset_in_count(input int which, input int delay);
+    void'(queue_fragment(random_range(0, model.num_qp - 1), random_range(2, 20) * 8,
+                         delay % 2 == 0 ? KIND_SHORT : KIND_LONG));
+    while (agg_busy())
+      @(posedge clk_ing);
+    repeat (delay) @(posedge clk_ing);
+    #(real'(random_range(0, 8)) + 0.29);
+    reset_pulse(which, 200.0);
+    if (which & 1) begin
+      recover_core();
+      open_credit();
+    end
+    for (int index = 0; index < 6; index++)
+      void'(queue_fragment(random_range(0, model.num_qp - 1), random_range(2, 30) * 8, random_range(1, 2)));
+    settle(100, 20000);
+    check_globals();
+  endtask
+
+  task automatic test_priority();
+    measure_throughput = 1;
+    measure_latency = 2;
+    watchdog_cycles = 300000;
+    start_block(1);
+    configure_all(TIMER_NONE, 4096, 65536);
+    responder_auto = 0;
+    credit_delay_low = 2;
+    credit_delay_high = 6;
+    open_credit();
+    for (int rewound = 0; rewound < model.num_qp; rewound++)
+      priority_round(rewound);
+    settle(100, 20000);
+    check_everything();
+
+    responder_auto = 1;
+    coalesce = 2;
+    for (int round = 0; round < 3; round++)
+      reset_in_discard(40 + round * 150);
+    settle(200, 40000);
+    check_everything();
+    for (int delay = 0; delay < 12; delay++)
+      reset_in_count(2, delay);
+    for (int delay = 0; delay < 4; delay++)
+      reset_in_count(1, delay * 3);
+    finish_traffic();
+  endtask
