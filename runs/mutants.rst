@@ -9,7 +9,7 @@ raised it to 27 of 30 (90%) and the control draw to 16 of 20 (80%), both over
 their bars (run of ``make ci`` on commit c637029).
 
 Two runs written against the seven survivors and three more that an earlier
-draw had shown (``all_qps`` and ``priority``, commit of this record) replaced the
+draw had shown (``all_qps`` and ``priority``, commit cdaf513) replaced the
 zero-start ``reset_all`` run, which the random-start one covers, and the
 ``stalls`` run, whose long ``pkt_ready`` stalls ``ring``, ``all_qps`` and
 ``priority`` also apply. With them the draws catch 29 of 30 (96.7%) and 18 of 20

@@ -32,7 +32,7 @@ derived from the routed base. The final drop (`rtx_final`) is not started.
 | static IR drop | 3% per rail | 0.165% (69.4 mW) | power and drop checks after the full run | RTL b22e2a7, flow 9c0f735 |
 | DRC, LVS, antennas | clean | clean | first full sign-off run | RTL b22e2a7, flow 9c0f735 |
 | coverage | 90% of lines and branches | 99.5% lines, 98.8% branches | first full sign-off run | RTL b22e2a7, flow 9c0f735 |
-| mutants | 85% and 70% | 96.7% (29 of 30), 90% (18 of 20); three survivors in runs/mutants.rst | `signoff --only design,bench,mutants` | this commit |
+| mutants | 85% and 70% | 96.7% (29 of 30), 90% (18 of 20); three survivors in runs/mutants.rst | `signoff --only design,bench,mutants` | cdaf513 |
 
 The first full sign-off run read a layout synthesized before the per-QP
 register decode fix, so its RTL comparison fails; the figures above come from
