@@ -32,16 +32,18 @@ estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 
-# repair_design can fail to build a net's tree from the global routes (RSZ-0074,
-# a route that reaches one pin of two). That net's driver is then repaired on
-# placement estimates, and the routed estimates come back for timing repair.
-if {[catch {repair_design} message]} {
-  puts "repair_design on global routes stopped: $message"
+# Repair can fail to build a net's tree from the global routes (RSZ-0074, a
+# route that reaches one pin of two). The repairs then run on placement
+# estimates, and the detailed route stage repairs again on extracted wires.
+if {[catch {
+  repair_design
+  repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin -skip_last_gasp
+} message]} {
+  puts "repair on global routes stopped: $message"
   estimate_parasitics -placement
   repair_design
-  estimate_parasitics -global_routing
+  repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin -skip_last_gasp
 }
-repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin -skip_last_gasp
 detailed_placement
 check_placement -verbose
 
