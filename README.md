@@ -15,7 +15,10 @@ routing, antennas, equivalence, crossings, gate-level simulation and coverage
 passing in the first full sign-off run. Setup at the slow corner, output hold,
 port skew, clock slew and electrical limits are still missed; they are listed
 in `signoff/pending`. RTL freeze is not declared and the outline is not yet
-derived from the routed base. The final drop (`rtx_final`) is not started.
+derived from the routed base. The routed figures come from RTL older than the
+last two RTL fixes (an unaligned-address decode and simulation-only checks),
+and a rebuild on the current RTL has not finished yet. The final drop
+(`rtx_final`) is not started.
 
 ## Targets and results
 
