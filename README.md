@@ -73,4 +73,4 @@ items, so failing bench runs are listed in `signoff/pending` too.
 | `signoff/` | sign-off configuration and `signoff/pending`, the open items |
 | `doc/` | specification, interface, integration notes, design review |
 | `runs/` | the table of runs and a record of each run that decided something |
-| `scripts/` | the project's own checks and helpers |
+| `scripts/` | the project's own checks, the CI driver and the cell count |
