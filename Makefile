@@ -13,13 +13,17 @@ CELL_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp
 SRAM_MODELS := $(wildcard $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_*P_512x*_c2_bm_bist.v) \
                $(wildcard $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_*P_core_behavioral*.v)
 
-.PHONY: help lint bench mutants coverage ci
+.PHONY: help lint bench mutants coverage checks checks-faults signoff ci
 
 help:
 	@echo "make lint       Verilator lint of the RTL"
 	@echo "make bench      design rules and every bench run on the RTL (signoff)"
 	@echo "make ci         what CI runs: lock, design, bench, mutants, flow to global placement, early checks"
 	@echo "make place      synthesis, floorplan, grid and placement of $(LEVEL)"
+	@echo "make gds        the flow to the routed GDS"
+	@echo "make handoff    GDS, netlists, abstract, timing models, SPEF and SDC of the routed block"
+	@echo "make checks     the project's own checks on the routed layout and netlist"
+	@echo "make signoff    the project's own checks, then the full sign-off run with its record"
 	@echo "make model      Murphi models of the retransmit protocol (needs rumur)"
 
 # RTL
@@ -38,6 +42,25 @@ mutants:
 
 coverage:
 	signoff run $(CONFIG) --only coverage -j $(THREADS) --out build/signoff/coverage
+
+# PROJECT CHECKS
+# Scan flush through every chain and no unknown control output after reset, both on the routed
+# netlist, and outline, utilization, pin sides and chain structure on the routed layout. Each has a
+# case that must fail.
+CHECK_STAGE ?= 6_final
+
+checks: build/rtx_base/$(CHECK_STAGE).v build/rtx_base/$(CHECK_STAGE).odb
+	NETLIST=build/rtx_base/$(CHECK_STAGE).v scripts/check_scan_flush.sh
+	NETLIST=build/rtx_base/$(CHECK_STAGE).v scripts/check_reset_x.sh
+	CHECK_ODB=build/rtx_base/$(CHECK_STAGE).odb openroad -no_init -no_splash -exit scripts/check_floorplan.tcl 2>&1 | grep -v ODB-0227
+
+checks-faults: build/rtx_base/$(CHECK_STAGE).v
+	NETLIST=build/rtx_base/$(CHECK_STAGE).v scripts/check_scan_flush.sh --fault
+	NETLIST=build/rtx_base/$(CHECK_STAGE).v scripts/check_reset_x.sh --fault
+
+# The full run needs the routed database and GDS that signoff/$(LEVEL).toml names.
+signoff: checks checks-faults
+	signoff run $(CONFIG) -j $(THREADS) --record --out build/signoff/full
 
 -include flow/flow.mk
 -include model/model.mk

@@ -4,7 +4,7 @@ set -uo pipefail
 
 config=signoff/rtx_base.toml
 threads=${THREADS:-8}
-checks=${CI_CHECKS:-lock,design,bench,mutants}
+checks=${CI_CHECKS:-lock,design,bench,mutants,coverage}
 passed=0
 failed=0
 failures=()
@@ -41,6 +41,8 @@ step "signoff early" signoff_step build/ci/early.log run $config --early build/r
 step "placement" make -f flow/flow.mk place
 step "floorplan and scan targets" make -f flow/flow.mk check-floorplan
 step "floorplan check fails on bad inputs" make -f flow/flow.mk check-floorplan-fault
+step "placed netlist: scan flush and reset X" make checks CHECK_STAGE=4_place
+step "placed netlist: both checks fail on broken copies" make checks-faults CHECK_STAGE=4_place
 
 for name in "${failures[@]}"; do
   echo "failed: $name"
