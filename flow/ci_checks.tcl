@@ -25,7 +25,7 @@ foreach warning $sdc_warnings {
   fail "sdc/$mode" $warning
 }
 
-source $::env(PLATFORM_DIR)/setRC.tcl
+source flow/rc.tcl
 estimate_parasitics -placement
 
 with_output_to_variable setup_report { check_setup -verbose }

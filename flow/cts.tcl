@@ -5,7 +5,7 @@ read_sdc constraints/rtx_func.sdc
 
 # The scan controls stay free in the flow, so shift paths get their hold repair too.
 unset_case_analysis [get_ports {scan_en scan_mode}]
-source $::env(PLATFORM_DIR)/setRC.tcl
+source flow/rc.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
 
@@ -65,7 +65,8 @@ proc tree_buffers {port} {
 
 # MACRO CLOCK TAPS
 # Each macro gets a buffer on the tree net whose arrival, plus the buffer and its wire, lands
-# nearest the target. The wire estimate is the Elmore delay of the clock wire RC from setRC.tcl.
+# nearest the target. The wire estimate is the Elmore delay of the clock wire RC from setRC.tcl,
+# with the slow corner's capacitance (flow/rc.tcl).
 set dbu [$block getDbUnitsPerMicron]
 set tap 0
 set buffers {}
@@ -81,7 +82,7 @@ foreach entry $macro_clock_pins {
   foreach buffer [dict get $buffers $port] {
     lassign $buffer net x y arrival
     set length [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
-    set estimate [expr {$arrival + 0.12 + 0.5 * 2.486e-3 * 1.448e-4 * $length * $length}]
+    set estimate [expr {$arrival + 0.12 + 0.5 * 2.486e-3 * 1.448e-4 * 1.12 * $length * $length}]
     set cost [expr {abs($estimate - $target) + $length / 5000.0}]
     if {$cost < $best_cost} {
       set best_cost $cost
@@ -96,7 +97,15 @@ foreach entry $macro_clock_pins {
   connect_pin $tree_net [get_pins macro_clock_tap_$tap/A]
   connect_pin $tap_net [get_pins macro_clock_tap_$tap/X]
   connect_pin $tap_net [get_pins $pin_name]
-  place_inst -name macro_clock_tap_$tap -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] -status PLACED
+  # The tap sits in the band just off the clock pin, so the long wire is on the tree side and the
+  # macro pin sees a short, fast edge.
+  set macro_box [[$iterm getInst] getBBox]
+  if {abs($pin_y - [$macro_box yMin]) < abs($pin_y - [$macro_box yMax])} {
+    set tap_y [expr {[$macro_box yMin] - 8 * $dbu}]
+  } else {
+    set tap_y [expr {[$macro_box yMax] + 4 * $dbu}]
+  }
+  place_inst -name macro_clock_tap_$tap -location [list [expr {$pin_x / double($dbu)}] [expr {$tap_y / double($dbu)}]] -status PLACED
   incr tap
 }
 estimate_parasitics -placement
@@ -143,7 +152,7 @@ estimate_parasitics -placement
 
 # TIMING REPAIR
 # Both corners are loaded, so setup and hold are repaired at slow and fast together.
-repair_design
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin -skip_last_gasp
 
 # DETAILED PLACEMENT

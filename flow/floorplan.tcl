@@ -109,6 +109,22 @@ foreach pair $pairs {
 }
 set main_top $top
 
+# GAPS BETWEEN PAIRS
+# The strip between the backs of two pairs holds no pins. Cells there, such as repeaters legalized
+# off the macros, leave their wires nowhere to go but along the strip, so it is blocked.
+set stacked {}
+foreach inst [concat {*}$pairs] {
+  lappend stacked [list [[$inst getBBox] yMin] $inst]
+}
+set stacked [lsort -integer -decreasing -index 0 $stacked]
+foreach upper [lrange $stacked 0 end-1] lower [lrange $stacked 1 end] {
+  set upper_box [[lindex $upper 1] getBBox]
+  set lower_box [[lindex $lower 1] getBBox]
+  if {[$upper_box yMin] - [$lower_box yMax] >= $pair_band * $dbu / 2} continue
+  odb::dbBlockage_create $block [expr {max([$upper_box xMin], [$lower_box xMin])}] [$lower_box yMax] \
+    [$core xMax] [$upper_box yMin]
+}
+
 # KEEP-OUTS
 # The pin edges need room for the capture flops and hold cells, so the halo stays small there.
 cut_rows -halo_width_x [lindex $macro_halo 0] -halo_width_y [lindex $macro_halo 1]

@@ -20,7 +20,7 @@ ORFS_OUT = $(PLATFORM)/$(DESIGN_NICKNAME)/base
 
 .DELETE_ON_ERROR:
 .SECONDARY:
-.PHONY: synth floorplan pdn place cts grt route gds ci-place check-floorplan check-floorplan-fault openroad FORCE
+.PHONY: synth floorplan pdn place cts grt route gds handoff netlist-place netlist-final ci-place check-floorplan check-floorplan-fault openroad FORCE
 
 synth: $(BUILD_DIR)/1_synth.v
 floorplan: $(BUILD_DIR)/2_floorplan.odb
@@ -37,7 +37,7 @@ gds: $(BUILD_DIR)/6_final.gds
 # the kit's files count as inputs too.
 TOOLS := $(shell $(OPENROAD_EXE) -version 2>/dev/null) $(shell $(YOSYS_EXE) -V 2>/dev/null)
 KIT_FILES = $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) $(SLOW_LIB_FILES) $(FAST_LIB_FILES)
-FLOW_FILES = flow/flow.mk flow/config.mk flow/common.tcl flow/settings.tcl
+FLOW_FILES = flow/flow.mk flow/config.mk flow/common.tcl flow/settings.tcl flow/rc.tcl
 FUNC_SDC = constraints/rtx_func.sdc constraints/rtx_scan_chains.tcl
 MODE_SDC = $(FUNC_SDC) constraints/rtx_shift.sdc
 
@@ -195,3 +195,31 @@ check-floorplan-fault: $(BUILD_DIR)/4_place.odb
 # An OpenROAD session with the flow's settings: make -f flow/flow.mk openroad SCRIPT=file.tcl
 openroad:
 	$(OPENROAD_EXE) -no_init -no_splash -threads $(NUM_CORES) $(if $(SCRIPT),-exit $(SCRIPT))
+
+# HAND-OFF VIEWS
+# GDS, netlist, abstract, a timing model for each corner, SPEF and SDC of the routed block.
+HANDOFF_DIR = $(BUILD_DIR)/handoff
+FILL_CELL_NAMES = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+HANDOFF_CORNERS = slow typ fast
+
+$(BUILD_DIR)/hash/handoff: FORCE | $(BUILD_DIR)/6_final.odb
+	$(call input_hash,$(BUILD_DIR)/6_final.def flow/handoff.tcl flow/rc.tcl $(FUNC_SDC))
+
+$(HANDOFF_DIR)/rtx_sender_fast.lib: $(BUILD_DIR)/hash/handoff $(BUILD_DIR)/reports/6_final_func.txt $(BUILD_DIR)/6_final.gds
+	@mkdir -p $(HANDOFF_DIR)
+	$(foreach corner,$(HANDOFF_CORNERS),$(call run_stage,flow/handoff.tcl,handoff_$(corner),HANDOFF_DIR=$(HANDOFF_DIR) CORNER=$(corner))
+	)
+	cp $(BUILD_DIR)/6_final.gds $(HANDOFF_DIR)/rtx_sender.gds
+	cp $(BUILD_DIR)/6_final.spef $(HANDOFF_DIR)/rtx_sender_typ.spef
+	cp $(BUILD_DIR)/6_final_slow.spef $(HANDOFF_DIR)/rtx_sender_slow.spef
+	cp $(BUILD_DIR)/6_final_fast.spef $(HANDOFF_DIR)/rtx_sender_fast.spef
+
+handoff: $(HANDOFF_DIR)/rtx_sender_fast.lib
+
+# NETLISTS
+# The placed and the routed netlist, without fill, for the project's gate-level simulations.
+$(BUILD_DIR)/%.v: $(BUILD_DIR)/%.odb
+	echo 'read_db $<; write_verilog -remove_cells {$(FILL_CELL_NAMES)} $@' | $(OPENROAD_EXE) -no_init -no_splash -exit > $(BUILD_DIR)/logs/$*_netlist.log 2>&1 || { tail -20 $(BUILD_DIR)/logs/$*_netlist.log; exit 1; }
+
+netlist-place: $(BUILD_DIR)/4_place.v
+netlist-final: $(BUILD_DIR)/6_final.v

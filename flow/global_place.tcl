@@ -6,7 +6,7 @@ read_sdc constraints/rtx_func.sdc
 # The scan controls are left free in the flow, so their nets get buffered and repaired like any other.
 # The mode constraints hold them by case analysis.
 unset_case_analysis [get_ports {scan_en scan_mode}]
-source $::env(PLATFORM_DIR)/setRC.tcl
+source flow/rc.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 
 # GLOBAL PLACEMENT

@@ -1,11 +1,12 @@
 source flow/common.tcl
+source flow/settings.tcl
 read_db $build_dir/4_1_global_place.odb
 read_sdc constraints/rtx_func.sdc
 
 # The scan controls are left free in the flow, so their nets get buffered and repaired like any other.
 # The mode constraints hold them by case analysis.
 unset_case_analysis [get_ports {scan_en scan_mode}]
-source $::env(PLATFORM_DIR)/setRC.tcl
+source flow/rc.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 estimate_parasitics -placement
 
@@ -13,7 +14,7 @@ estimate_parasitics -placement
 buffer_ports -inputs -outputs
 
 # ELECTRICAL REPAIR
-repair_design
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 
 # TIMING REPAIR
 repair_timing -setup -skip_last_gasp

@@ -2,19 +2,24 @@ source flow/common.tcl
 read_db $build_dir/$::env(STAGE).odb
 set mode $::env(MODE)
 set ::clock_tree_built [expr {![string match 4_* $::env(STAGE)]}]
-read_sdc constraints/rtx_$mode.sdc
-source $::env(PLATFORM_DIR)/setRC.tcl
+source flow/rc.tcl
 set report $build_dir/reports/$::env(STAGE)_$mode.txt
 
 # PARASITICS
-# The routed database is extracted with the platform's rules, one set for both corners.
+# The routed database is extracted with the platform's rules, and each corner reads its own copy of
+# the SPEF (flow/rc.tcl). The SDC comes between two reads of the parasitics, since its arrival
+# queries fix the reduced models that the timer keeps.
 if {$::env(STAGE) eq "6_final"} {
   define_process_corner -ext_model_index 0 nominal
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $build_dir/6_final.spef
-  foreach corner {slow fast} { read_spef -corner $corner $build_dir/6_final.spef }
+  set spefs [write_corner_spefs $build_dir/6_final.spef]
+  dict for {corner file} $spefs { read_spef -corner $corner $file }
+  read_sdc constraints/rtx_$mode.sdc
+  dict for {corner file} $spefs { read_spef -corner $corner $file }
   set parasitics "extracted parasitics"
 } else {
+  read_sdc constraints/rtx_$mode.sdc
   estimate_parasitics -placement
   set parasitics "placement parasitics"
 }

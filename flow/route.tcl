@@ -4,7 +4,7 @@ read_db $build_dir/6_1_grt.odb
 set ::clock_tree_built 1
 read_sdc constraints/rtx_func.sdc
 unset_case_analysis [get_ports {scan_en scan_mode}]
-source $::env(PLATFORM_DIR)/setRC.tcl
+source flow/rc.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
 
@@ -29,10 +29,18 @@ detailed_route {*}$route_options
 # The routed wires lengthen some nets well past their global estimate, so timing is repaired once
 # more in this session. The detailed router must stay in the session: read back from the
 # database, the wires that end in a macro pin with an extension come out slanted (DRT-1010).
+# Each corner gets its own copy of the SPEF (flow/rc.tcl). The SDC is read again once the routed
+# parasitics are in, so that the port budgets count from the routed mean arrival, and the SPEF
+# after it, since the timer keeps the reduced models that the SDC's arrival queries built.
 define_process_corner -ext_model_index 0 nominal
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $build_dir/6_2_route.spef
-foreach corner {slow fast} { read_spef -corner $corner $build_dir/6_2_route.spef }
+set route_spefs [write_corner_spefs $build_dir/6_2_route.spef]
+proc read_corner_spefs {spefs} { dict for {corner file} $spefs { read_spef -corner $corner $file } }
+read_corner_spefs $route_spefs
+read_sdc constraints/rtx_func.sdc
+unset_case_analysis [get_ports {scan_en scan_mode}]
+read_corner_spefs $route_spefs
 report_worst_slack -max
 report_worst_slack -min
 
@@ -40,9 +48,14 @@ set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list {*}[$inst getLocation] [[$inst getMaster] getName]]
 }
+# The repairs run on global-route parasitics: with the SPEF alone, every net that they split or
+# create would be timed without wires (EST-0027), and long ones were left breaking slew at slow.
 remove_fillers
 global_route -start_incremental
-repair_design
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin -skip_last_gasp
 detailed_placement
 check_placement -verbose

@@ -28,9 +28,36 @@ dict for {port flops} $domain_flops {
   }
   set ordered [lmap flop [lsort -integer -index 0 [lsort -integer -index 1 $ordered]] { lindex $flop 2 }]
   set indices [lsearch -all $rtx_scan_chain_clocks $port]
+
+  # Each chain starts and ends on the flops of its domain nearest its scan ports, so that the
+  # registers on the scan port paths sit where the tree's arrival is near the ports' and the long
+  # hop, if any, lies inside the chain. A synchronizer's first stage is never a chain end.
+  set ends [dict create]
+  foreach side {scan_out scan_in} {
+    foreach index $indices {
+      set box [[$block findBTerm "$side\[$index\]"] getBBox]
+      set port_x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set port_y [expr {([$box yMin] + [$box yMax]) / 2}]
+      set nearest ""
+      set nearest_distance 1e18
+      foreach inst $ordered {
+        if {$side eq "scan_out" && [regexp {u_(reset_)?sync.*stage1} [$inst getName]]} continue
+        lassign [$inst getLocation] x y
+        set distance [expr {abs($x - $port_x) + abs($y - $port_y)}]
+        if {$distance < $nearest_distance} {
+          set nearest $inst
+          set nearest_distance $distance
+        }
+      }
+      dict set ends $side $index $nearest
+      set position [lsearch $ordered $nearest]
+      set ordered [lreplace $ordered $position $position]
+    }
+  }
   set length [expr {int(ceil([llength $ordered] / double([llength $indices])))}]
   foreach index $indices {
-    dict set chains $index [lrange $ordered 0 [expr {$length - 1}]]
+    dict set chains $index [concat [list [dict get $ends scan_in $index]] [lrange $ordered 0 [expr {$length - 1}]] \
+      [list [dict get $ends scan_out $index]]]
     set ordered [lrange $ordered $length end]
   }
 }

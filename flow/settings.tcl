@@ -1,5 +1,5 @@
 # OUTLINE
-set die_size {1015.20 4060.80}                          ;# 1:4, core about 4.08 mm2 for 51%
+set die_size {1034.40 4137.60}                          ;# 1:4, derived at RTL freeze for 51%
 set core_inset {4.80 3.78}                              ;# ten sites, one row
 
 # MACROS
@@ -21,9 +21,16 @@ set placement_density 0.70
 # CLOCK TREE
 set cts_cluster_size 8                                  ;# IHP's fanout limit
 set cts_cluster_diameter 60
-set cts_buffer_distance 300
+set cts_buffer_distance 200                              ;# the kit's fanout limit binds the root too (50 to 200 um)
 set macro_clock_advance 1.0                             ;# SRAM clock pins ahead of the registers, slow corner
 
 # TIMING REPAIR
 set setup_margin 0.10
 set hold_margin 0.08
+
+
+# ELECTRICAL REPAIR
+# Edges are held well inside Liberty's 2.5 ns at slow: a 1.2 ns edge into an a22oi cost 1.8 ns on
+# the worst path, and timing repair does not go back for such a driver.
+set slew_margin 60
+set cap_margin 20
