@@ -116,7 +116,13 @@ drives zeros, so the OR needs no select. The latency is the same from every
 bank. The pairs nearest the main logic need the most added delay, which the
 RTL places in the request path or in the data path.
 
-**ICRC and output.** The ICRC unit is one stage and never stalls. The output
+**ICRC and output.** The ICRC unit is one stage and never stalls. Its
+register holds the incoming word ahead of the XOR trees, so the word from the
+FIFO mouth and the CRC step each get a cycle. The running CRC trails the words
+by one cycle, and the output word is formed from the held word and that CRC.
+The header unit sums the IPv4 checksum from the fields latched at the grant
+in the following cycle, when header word 2 takes it, so the grant's QP select
+does not reach the adder. The output
 register drives ``pkt_*``, and ``pkt_ready`` is registered at the port. When
 ``pkt_ready`` falls, the skid buffer takes every word already in flight and
 new issue stops until the buffer drains. With ``pkt_ready`` high the buffer is
@@ -536,6 +542,39 @@ uses two-cycle packets, takes at most one timeout a cycle, and leaves out the
 payload reads and round-robin fairness. A QP that is NAKed at every boundary
 can hold off the others, and two NAKs within one packet time give the second
 a full packet of latency. These are covered by bench runs or stated as limits.
+
+Project checks
+--------------
+
+The sign-off command judges timing, electrical limits, clock trees, power, the
+layout and the bench. ``make checks`` runs what it does not judge, on the
+routed netlist and database, and ``make signoff`` runs these checks before the
+full sign-off run.
+
+=============================  ====================================================================
+Check                          What must hold
+=============================  ====================================================================
+scan flush                     a pattern shifts through each of the eight chains from ``scan_in`` to
+                               ``scan_out`` with ``scan_mode`` and ``scan_en`` high, each chain's
+                               length is measured, and the lengths add up to the scan flops of the
+                               netlist (Verilator, kit cell models)
+reset, four-state              after the three resets, ``pkt_valid``, ``pkt_last``,
+                               ``frag_ready``, the AXI ready and valid outputs are 0 or 1 at every
+                               edge of their clock (Icarus, all inputs and flops starting at X)
+outline and pins               1:4 die, utilization, macro stack order and orientation, every pin on
+                               its edge and layer, eight chains each in one clock domain and none
+                               ending on a synchronizer's first stage (``scripts/check_floorplan.tcl``)
+=============================  ====================================================================
+
+Each check has a broken input on which it must fail: a chain with one scan
+input tied low or one flop skipped, a ``pkt_valid`` flop left without reset,
+and four bad floorplans. CI runs the scan flush and the reset check on the
+placed netlist.
+
+The block is flat, so its timing is the whole timing: there is no separate
+flat-timing check. The SDC sets no slew limit of its own, so the clock pins'
+slew is judged only by the sign-off command's 150 ps at the typical corner,
+and the project has no clock slew script.
 
 RTL freeze
 ----------

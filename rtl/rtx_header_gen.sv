@@ -90,7 +90,6 @@ module rtx_header_gen #(
   logic [7:0]  field_ttl;
   logic [31:0] field_source_ip;
   logic [15:0] field_partition_key;
-  logic [18:0] checksum_sum;
   logic [31:0] select_dest_ip;
 
   assign total_length = 16'd60 + {5'd0, granted_length};
@@ -109,7 +108,6 @@ module rtx_header_gen #(
       field_ttl <= '0;
       field_source_ip <= '0;
       field_partition_key <= '0;
-      checksum_sum <= '0;
     end else if (granted) begin
       field_dest_ip <= select_dest_ip;
       field_remote_qpn <= remote_qpn[granted_qp];
@@ -122,15 +120,19 @@ module rtx_header_gen #(
       field_ttl <= ip_ttl;
       field_source_ip <= source_ip;
       field_partition_key <= partition_key;
-      checksum_sum <= global_sum + 19'(total_length) + 19'(select_dest_ip[31:16]) + 19'(select_dest_ip[15:0]);
     end
   end
 
-  // CHECKSUM FOLD
+  // CHECKSUM
+  // The sum is formed from the latched fields in the cycle after the grant,
+  // when header word 2 takes it, so the grant's QP select does not reach it.
+  logic [18:0] checksum_sum;
   logic [16:0] fold_once;
   logic [15:0] fold_twice;
   logic [15:0] checksum;
 
+  assign checksum_sum = global_sum + 19'(16'd60 + {5'd0, field_length}) + 19'(field_dest_ip[31:16])
+                      + 19'(field_dest_ip[15:0]);
   assign fold_once = {1'b0, checksum_sum[15:0]} + {14'd0, checksum_sum[18:16]};
   assign fold_twice = fold_once[15:0] + {15'd0, fold_once[16]};
   assign checksum = ~fold_twice;

@@ -68,13 +68,45 @@ module rtx_icrc (
   // CRC of the eight 0xFF bytes that stand in for the masked LRH
   localparam logic [31:0] SEED = crc_serial(32'hFFFF_FFFF, 64'hFFFF_FFFF_FFFF_FFFF, 8);
 
+  // INPUT REGISTER
+  // The stage's register sits ahead of the XOR trees, so the word from the
+  // FIFO mouth and the CRC step each get a cycle of their own. The state then
+  // trails the words by a cycle, and the output word is formed from the held
+  // word and that state, exactly as it was a cycle earlier from the input.
+  logic        held_valid;
+  logic        held_first;
+  logic        held_last;
+  logic        held_half;
+  logic        held_crc_word;
+  logic [63:0] held_data;
+
+  always_ff @(posedge clk_core or negedge rst_core_sync_n) begin
+    if (!rst_core_sync_n) begin
+      held_valid    <= 1'b0;
+      held_first    <= 1'b0;
+      held_last     <= 1'b0;
+      held_half     <= 1'b0;
+      held_crc_word <= 1'b0;
+      held_data     <= 64'd0;
+    end else begin
+      held_valid <= in_valid;
+      if (in_valid) begin
+        held_first    <= in_first;
+        held_last     <= in_last;
+        held_half     <= in_half;
+        held_crc_word <= in_crc_word;
+        held_data     <= in_data;
+      end
+    end
+  end
+
   // FIELD MASKS
   logic [2:0]  word_index;       // saturates at 5, past the last masked word
   logic [2:0]  current_index;
   logic [63:0] mask;
   logic [63:0] masked_data;
 
-  assign current_index = in_first ? 3'd0 : word_index;
+  assign current_index = held_first ? 3'd0 : word_index;
 
   always_comb begin
     case (current_index)
@@ -86,7 +118,7 @@ module rtx_icrc (
     endcase
   end
 
-  assign masked_data = in_data | mask;
+  assign masked_data = held_data | mask;
 
   // NEXT STATE
   logic [31:0] state;
@@ -96,12 +128,12 @@ module rtx_icrc (
   logic [31:0] crc_word;
   logic [31:0] crc_half;
 
-  assign start_state = in_first ? SEED : state;
+  assign start_state = held_first ? SEED : state;
 
   always_comb begin
     for (int i = 0; i < 32; i++) begin
       word_state[i] = ^(start_state & STATE_STEP_WORD[32 * i +: 32]) ^ ^(masked_data & DATA_STEP_WORD[64 * i +: 64]);
-      half_state[i] = ^(state & STATE_STEP_HALF[32 * i +: 32]) ^ ^(in_data & DATA_STEP_HALF[64 * i +: 64]);
+      half_state[i] = ^(state & STATE_STEP_HALF[32 * i +: 32]) ^ ^(held_data & DATA_STEP_HALF[64 * i +: 64]);
     end
   end
 
@@ -109,29 +141,30 @@ module rtx_icrc (
   assign crc_word = ~{state[7:0], state[15:8], state[23:16], state[31:24]};
   assign crc_half = ~{half_state[7:0], half_state[15:8], half_state[23:16], half_state[31:24]};
 
-  // REGISTERS
+  // OUTPUT WORD
+  assign out_valid = held_valid;
+
+  always_comb begin
+    if (held_last && held_half) begin
+      out_data = {held_data[63:32], crc_half};
+    end else if (held_last && held_crc_word) begin
+      out_data = {crc_word, 32'd0};
+    end else begin
+      out_data = held_data;
+    end
+  end
+
+  // STATE
   always_ff @(posedge clk_core or negedge rst_core_sync_n) begin
     if (!rst_core_sync_n) begin
       state      <= SEED;
       word_index <= 3'd0;
-      out_valid  <= 1'b0;
-      out_data   <= 64'd0;
-    end else begin
-      out_valid <= in_valid;
-      if (in_valid) begin
-        state <= word_state;
-        if (current_index != 3'd5) begin
-          word_index <= current_index + 3'd1;
-        end else begin
-          word_index <= current_index;
-        end
-        if (in_last && in_half) begin
-          out_data <= {in_data[63:32], crc_half};
-        end else if (in_last && in_crc_word) begin
-          out_data <= {crc_word, 32'd0};
-        end else begin
-          out_data <= in_data;
-        end
+    end else if (held_valid) begin
+      state <= word_state;
+      if (current_index != 3'd5) begin
+        word_index <= current_index + 3'd1;
+      end else begin
+        word_index <= current_index;
       end
     end
   end
