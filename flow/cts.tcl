@@ -1,5 +1,6 @@
 source flow/common.tcl
 source flow/settings.tcl
+source flow/repair.tcl
 read_db $build_dir/4_place.odb
 read_sdc constraints/rtx_func.sdc
 
@@ -131,6 +132,31 @@ for {set index 1} {$index < $axi_count} {incr index} {
 }
 estimate_parasitics -placement
 
+# CLOCK FANOUT
+# The kit's fanout limit of 8 holds on clock nets too, and the tree builder can exceed it at the root
+# of a small gated tree. Such a net's loads go to new buffers, eight a buffer, in strips by position.
+set split 0
+foreach net [$block getNets] {
+  if {![string match clknet_* [$net getName]]} continue
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} { lappend loads [list {*}[[$iterm getInst] getLocation] [$iterm getInst] [$iterm getMTerm]] }
+  }
+  if {[llength $loads] <= 8} continue
+  set loads [lsort -integer -index 0 $loads]
+  for {set first 0} {$first < [llength $loads]} {incr first 8} {
+    set group [lrange $loads $first [expr {$first + 7}]]
+    set x [expr {[tcl::mathop::+ {*}[lmap load $group { lindex $load 0 }]] / [llength $group] / double($dbu)}]
+    set y [expr {[tcl::mathop::+ {*}[lmap load $group { lindex $load 1 }]] / [llength $group] / double($dbu)}]
+    set pins [lmap load $group { get_pins "[[lindex $load 2] getName]/[[lindex $load 3] getName]" }]
+    insert_buffer -net [$net getName] -load_pins $pins -buffer_cell sg13g2_buf_16 -location [list $x $y] \
+      -buffer_name clock_split_$split
+    incr split
+  }
+}
+puts "clock fanout: $split buffers added"
+estimate_parasitics -placement
+
 # TREE REPORT
 foreach clock {clk_core clk_ing clk_axi} {
   puts [format "clock %s mean register arrival: slow %.3f ns, fast %.3f ns" $clock \
@@ -153,7 +179,7 @@ estimate_parasitics -placement
 # TIMING REPAIR
 # Both corners are loaded, so setup and hold are repaired at slow and fast together.
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
-repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin -skip_last_gasp
+repair_stage $cts_setup_margin $hold_margin
 
 # DETAILED PLACEMENT
 detailed_placement

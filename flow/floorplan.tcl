@@ -81,7 +81,9 @@ proc row_below {y} {
 # down by rows until most of its pin tile lies in the band.
 proc pin_tile_open {edge pins_on_top} {
   global gcell_size
-  set offset [expr {fmod($edge, $gcell_size)}]
+  # Rounded to the 5 nm grid first: fmod of an edge exactly on a tile line can return a value just
+  # under the tile size, which read as an open tile and put bank 0's pin edge on the line.
+  set offset [expr {fmod(round($edge * 200), round($gcell_size * 200)) / 200.0}]
   if {$pins_on_top} {
     return [expr {$offset > 0.3 && $offset <= 0.4 * $gcell_size}]
   }

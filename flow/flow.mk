@@ -37,7 +37,7 @@ gds: $(BUILD_DIR)/6_final.gds
 # the kit's files count as inputs too.
 TOOLS := $(shell $(OPENROAD_EXE) -version 2>/dev/null) $(shell $(YOSYS_EXE) -V 2>/dev/null)
 KIT_FILES = $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) $(SLOW_LIB_FILES) $(FAST_LIB_FILES)
-FLOW_FILES = flow/flow.mk flow/config.mk flow/common.tcl flow/settings.tcl flow/rc.tcl
+FLOW_FILES = flow/flow.mk flow/config.mk flow/common.tcl flow/settings.tcl flow/rc.tcl flow/repair.tcl
 FUNC_SDC = constraints/rtx_func.sdc constraints/rtx_scan_chains.tcl
 MODE_SDC = $(FUNC_SDC) constraints/rtx_shift.sdc
 

@@ -1,5 +1,6 @@
 source flow/common.tcl
 source flow/settings.tcl
+source flow/repair.tcl
 read_db $build_dir/5_cts.odb
 set ::clock_tree_built 1
 read_sdc constraints/rtx_func.sdc
@@ -24,7 +25,7 @@ report_worst_slack -min
 
 # REPAIR WITH ROUTED PARASITICS
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
-repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin -skip_last_gasp
+repair_stage $global_route_setup_margin $hold_margin
 report_worst_slack -max
 report_worst_slack -min
 report_tns

@@ -17,12 +17,12 @@ buffer_ports -inputs -outputs
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 
 # TIMING REPAIR
-repair_timing -setup -skip_last_gasp
+repair_timing -setup -setup_margin $place_setup_margin -skip_last_gasp
 
 # DETAILED PLACEMENT
 # Legalizing costs the repaired paths about 0.2 ns, so a second, WNS-only round follows it.
 detailed_placement
-repair_timing -setup -skip_last_gasp -repair_tns 0
+repair_timing -setup -setup_margin $place_setup_margin -skip_last_gasp -repair_tns 0
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -1,5 +1,6 @@
 source flow/common.tcl
 source flow/settings.tcl
+source flow/repair.tcl
 read_db $build_dir/6_1_grt.odb
 set ::clock_tree_built 1
 read_sdc constraints/rtx_func.sdc
@@ -56,7 +57,7 @@ estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
-repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin -skip_last_gasp
+repair_stage $setup_margin $hold_margin
 detailed_placement
 check_placement -verbose
 

@@ -25,6 +25,11 @@ set cts_buffer_distance 200                              ;# the kit's fanout lim
 set macro_clock_advance 1.0                             ;# SRAM clock pins ahead of the registers, slow corner
 
 # TIMING REPAIR
+# Setup margins fall stage by stage: the tree adds about 0.5 ns of skew to the ideal clocks and global
+# routes read about 0.6 ns worse than placement estimates.
+set place_setup_margin 0.8
+set cts_setup_margin 0.4
+set global_route_setup_margin 0.2
 set setup_margin 0.10
 set hold_margin 0.08
 
