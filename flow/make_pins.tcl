@@ -1,4 +1,4 @@
-set die_height 4060.8
+set die_height 4137.6
 
 proc bus {name width} {
   set bits {}
