@@ -333,10 +333,10 @@ plus macros, over the core area.
 Outline
 ~~~~~~~
 
-The plan sized the core for 8 QPs: (1.502 mm2 of macros + about 0.86 mm2 of
-placed cells) / 0.51 = 4.63 mm2, about 1,075 x 4,300 um. With ``NUM_QP`` at 6
-(see Sizing of NUM_QP) we derived it again from the first placement at six QPs
-(``runs/place.rst``):
+The outline was set at RTL freeze so that the routed base sits at 51%. The
+cell area is that of the routed rebuild of the base before freeze (0.934 mm2,
+``runs/flow_rework.rst``), with the repair that the reworked global-route stage
+added in its trials (about 0.02 mm2):
 
 =======================================  ==============  =============================
 Item                                     Area (mm2)      Source
@@ -344,21 +344,23 @@ Item                                     Area (mm2)      Source
 replay banks, 6 x 784.5 x 191.3 um       0.901           macro size
 FIFO, 2 x 685.5 x 219.8 um               0.301           macro size
 macros                                   1.202
-standard cells placed                    0.832           placement, before the tree
-tree and hold cells at the macro inputs  about 0.04      estimate
-core at 51% utilization                  4.06            (1.202 + 0.87) / 0.51
+standard cells, routed                   0.955           routed base and trials
+core at 51% utilization                  4.229           (1.202 + 0.955) / 0.51
 =======================================  ==============  =============================
 
-A 1:4 die of 1015.2 x 4060.8 um with a core inset of 4.8 um (ten sites) and
-3.78 um (one row) gives a core of 1005.6 x 4053.2 um, 4.075 mm2. The placed
-base came to 49.9% and the routed base to 52.4% (0.934 mm2 of cells), because
-repair after the tree and routing added more cells than estimated. The final
-drop adds about 8% of logic, about 0.08 mm2, which would give about 54.3% in
-this outline, under the 55% limit but with little margin.
+With a core inset of 4.8 um (ten sites) and 3.78 um (one row), a die of W x 4W
+has a core of (W - 9.6) x (4W - 7.56). For 4.229 mm2 this gives W = 1034.0 um,
+rounded up to whole sites:
 
-These figures stand until RTL freeze. At RTL freeze we derive the outline
-again from the cell area of the placed and routed base, and the outline then
-joins the locked targets.
+* die 1034.4 x 4137.6 um, ``die_area_um2`` = 4,279,933
+* core 1024.8 x 4130.0 um, 4.233 mm2
+* base at (1.202 + 0.955) / 4.233 = 51.0%
+* final drop with 8% more cell area, (1.202 + 1.031) / 4.233 = 52.8%, under
+  the 55% limit
+
+The routed figure of the base in this outline is in the table of targets in
+the README and in ``runs/``. The outline and the pin list
+(``flow/pins.csv``) are frozen from here on.
 
 Macro stack
 ~~~~~~~~~~~

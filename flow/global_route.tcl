@@ -1,6 +1,5 @@
 source flow/common.tcl
 source flow/settings.tcl
-source flow/repair.tcl
 read_db $build_dir/5_cts.odb
 set ::clock_tree_built 1
 read_sdc constraints/rtx_func.sdc
@@ -25,7 +24,10 @@ report_worst_slack -min
 
 # REPAIR WITH ROUTED PARASITICS
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
-repair_stage $global_route_setup_margin $hold_margin
+# remove_buffers crashes once global routes exist (GlobalRouter::removeNet), so the rebuffer chains
+# cannot be taken out here: setup is repaired without new buffers.
+repair_timing -setup -setup_margin $global_route_setup_margin -skip_last_gasp -skip_buffering
+repair_timing -hold -hold_margin $hold_margin
 report_worst_slack -max
 report_worst_slack -min
 report_tns

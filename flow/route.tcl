@@ -1,6 +1,5 @@
 source flow/common.tcl
 source flow/settings.tcl
-source flow/repair.tcl
 read_db $build_dir/6_1_grt.odb
 set ::clock_tree_built 1
 read_sdc constraints/rtx_func.sdc
@@ -49,15 +48,19 @@ set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list {*}[$inst getLocation] [[$inst getMaster] getName]]
 }
-# The repairs run on global-route parasitics: with the SPEF alone, every net that they split or
-# create would be timed without wires (EST-0027), and long ones were left breaking slew at slow.
+# The repairs run on placement estimates. With the SPEF alone, every net that they split or create
+# would be timed without wires (EST-0027), and long ones were left breaking slew at slow. On CUGR's
+# routes the resizer stopped part-way (RSZ-0074), and the detailed router then crashed in pin access
+# (signal 11 in FlexPA). remove_buffers crashes once global routes exist (GlobalRouter::removeNet),
+# so rebuffer chains cannot be taken out here, and setup is repaired without new buffers.
 remove_fillers
 global_route -start_incremental
-estimate_parasitics -global_routing
+estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
-repair_stage $setup_margin $hold_margin
+repair_timing -setup -setup_margin $setup_margin -skip_last_gasp -skip_buffering
+repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose
 
