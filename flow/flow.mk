@@ -200,15 +200,15 @@ openroad:
 # GDS, netlist, abstract, a timing model for each corner, SPEF and SDC of the routed block.
 HANDOFF_DIR = $(BUILD_DIR)/handoff
 FILL_CELL_NAMES = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
-HANDOFF_CORNERS = slow typ fast
 
 $(BUILD_DIR)/hash/handoff: FORCE | $(BUILD_DIR)/6_final.odb
 	$(call input_hash,$(BUILD_DIR)/6_final.def flow/handoff.tcl flow/rc.tcl $(FUNC_SDC))
 
 $(HANDOFF_DIR)/rtx_sender_fast.lib: $(BUILD_DIR)/hash/handoff $(BUILD_DIR)/reports/6_final_func.txt $(BUILD_DIR)/6_final.gds
 	@mkdir -p $(HANDOFF_DIR)
-	$(foreach corner,$(HANDOFF_CORNERS),$(call run_stage,flow/handoff.tcl,handoff_$(corner),HANDOFF_DIR=$(HANDOFF_DIR) CORNER=$(corner))
-	)
+	$(call run_stage,flow/handoff.tcl,handoff_slow,HANDOFF_DIR=$(HANDOFF_DIR) CORNER=slow)
+	$(call run_stage,flow/handoff.tcl,handoff_typ,HANDOFF_DIR=$(HANDOFF_DIR) CORNER=typ)
+	$(call run_stage,flow/handoff.tcl,handoff_fast,HANDOFF_DIR=$(HANDOFF_DIR) CORNER=fast)
 	cp $(BUILD_DIR)/6_final.gds $(HANDOFF_DIR)/rtx_sender.gds
 	cp $(BUILD_DIR)/6_final.spef $(HANDOFF_DIR)/rtx_sender_typ.spef
 	cp $(BUILD_DIR)/6_final_slow.spef $(HANDOFF_DIR)/rtx_sender_slow.spef
