@@ -104,8 +104,10 @@ First review
      - serious
      - The outline is sized at RTL freeze from the placed and routed base,
        which puts the final near 52.5%.
-     - Utilization check on the placed base: 49.9% (runs/place.rst). The
-       routed figure and the final drop are not run yet.
+     - Outline derived at RTL freeze (*Fragment sender specification*,
+       Outline). Routed base at the derived outline: 51.2%, 0.962 mm2 of cells and 1.202 mm2 of macros in a core of 4.230 mm2
+       (runs/route_freeze.rst); the final drop at 52.8% is an estimate,
+       since ``rtx_final`` is not run yet.
      - open
    * - 9
      - ``clk_axi`` comes through the chip's divider and its tree differed
@@ -114,8 +116,10 @@ First review
      - serious
      - 250 ps inter-clock uncertainty, the ``clk_axi`` tree built to the
        ``clk_core`` insertion, and a 40 ns shift clock on every port.
-     - Routed timing at both corners in both modes (runs/route.rst): clk_axi
-       +4.204 ns setup at slow, +0.095 ns hold at fast.
+     - Full sign-off run at the derived outline, both modes at both corners
+       (runs/signoff_freeze.rst): no clk_axi path misses setup or hold in
+       either mode at any corner; in the flow's report of the same layout
+       clk_axi has +3.681 ns of setup at slow and +0.067 ns of hold at fast.
      - passed
    * - 10
      - The 2P read takes up to 6.86 ns, which leaves 0.55 ns to the capture
@@ -123,10 +127,12 @@ First review
      - minor
      - Corrected figures, a macro clock advance of about 1.0 ns, and one
        delay cell a macro input counted in the area.
-     - Routed timing of bank reads and macro input hold at slow and fast
-       (runs/route.rst). The macro clock advance reaches about 1.0 ns at
-       banks 2 to 5 and the FIFO read port, and 0.48 to 0.53 ns at banks 0
-       and 1.
+     - Macro clock advance after the tree (runs/route_freeze.rst): 0.74 to
+       0.89 ns at slow and 0.22 to 0.39 ns at fast at the banks, 0.88 to
+       0.90 ns at the FIFO read port, 0.40 to 0.41 ns at the FIFO write port.
+       Bank reads and macro input hold at slow and fast in the full sign-off
+       run (runs/signoff_freeze.rst): no bank read or macro input is among the
+       failing paths. The advance is short of 1.0 ns at every macro.
      - open
    * - 11
      - With each bit's OR and register at its own pin, the worst gather bit
@@ -134,9 +140,12 @@ First review
      - minor
      - The pair's two words are ORed at the pins, and the pair register sits
        at the band mouth.
-     - Routed timing of the gather hops (runs/route.rst): no gather path is
-       among the failing ones.
-     - passed
+     - Routed timing of the gather hops in the full sign-off run
+       (runs/signoff_freeze.rst): the worst reported setup paths run from the
+       scheduler to the header unit and from the segmenter to the retransmit
+       control. The 189 failing endpoints were not all read, so no gather hop
+       is shown clean.
+     - open
    * - 12
      - A new destination IP written between header words 1 and 2 left a
        wrong IPv4 checksum, and a replay after an R_Key change went to the

@@ -581,5 +581,9 @@ and the project has no clock slew script.
 RTL freeze
 ----------
 
-RTL freeze is not declared yet. At freeze the outline is re-derived from the
-placed and routed base and locked with the other targets.
+RTL freeze is declared at commit 0f10ec5, the last RTL change, which split
+the ICRC and checksum paths that the first full sign-off run and the rebuilt
+base missed. From here on an RTL change needs a reason from a report, a review
+finding or a failing test, written in its commit. The outline and the pin list
+were set at freeze (see Outline) and are locked with the other targets for the
+final drop.

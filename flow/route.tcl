@@ -25,27 +25,12 @@ if {$overflow > 0} {
 set route_options [list -output_drc $build_dir/reports/6_2_route_drc.rpt -droute_end_iter 64 -verbose 1]
 detailed_route {*}$route_options
 
-# EXTRACTED TIMING
-# Each corner gets its own copy of the SPEF (flow/rc.tcl). The SDC is read again once the routed
-# parasitics are in, so that the port budgets count from the routed mean arrival, and the SPEF
-# after it, since the timer keeps the reduced models that the SDC's arrival queries built.
-define_process_corner -ext_model_index 0 nominal
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $build_dir/6_2_route.spef
-set route_spefs [write_corner_spefs $build_dir/6_2_route.spef]
-proc read_corner_spefs {spefs} { dict for {corner file} $spefs { read_spef -corner $corner $file } }
-read_corner_spefs $route_spefs
-read_sdc constraints/rtx_func.sdc
-unset_case_analysis [get_ports {scan_en scan_mode}]
-read_corner_spefs $route_spefs
-report_worst_slack -max
-report_worst_slack -min
-report_tns
-
-# No timing repair follows here. The router crashed in pin access (signal 11 in FlexPA) when it
-# routed the nets that a repair in this session had touched, whether the repair ran on global-route
-# parasitics or on placement estimates, so the routed misses are left to an ECO stage.
-
+# The routed database is written before anything extracts parasitics, which drops the router's
+# minimum-area patches (13,786 Metal2 to Metal4 misses when it was written after). Its timing is
+# reported by flow/report.tcl. No timing repair follows here: the router crashed in pin access
+# (signal 11 in FlexPA) when it routed the nets that a repair in this session had touched, whether
+# the repair ran on global-route parasitics or on placement estimates, so the routed misses are
+# left to an ECO stage.
 if {![design_is_routed]} {
   error "nets are left unrouted"
 }

@@ -13,6 +13,9 @@ first RTL, 8 QPs            before      placement   -2.711     -3354            
 band 140, pin edges moved   1c99973+    routed      -1.103     -11.1            -0.203    0         0    49.9%
 repair in route session     1c99973+    GDS         -0.232     -0.778           +0.016    0         0    49.9%
 first full sign-off         9c0f735     sign-off    -0.743     -20.1            +0.016    0         0    52.4%
+max wire length trial       f7b815f     global rt   n/a        n/a              n/a       541       n/a  52.5%
+repair on FastRoute trial   a7d74b1-    global rt   -0.41      -3.4             -0.64     0         n/a  52.5%
+freeze, 1034.4 x 4137.6     e436891     sign-off    -2.191     -85.0            -0.091    0         0    51.2%
 ==========================  ==========  ==========  =========  ===============  ========  ========  ===  ===========
 
 WNS and TNS are clk_core in func at the slow corner. Hold is the worst of
@@ -23,4 +26,7 @@ the time of the run (they are in the commit that adds ``route.rst``).
 Records: ``synth_num_qp.rst`` (the choice of ``NUM_QP``), ``place.rst``
 (placement), ``route.rst`` (clock tree, routing and GDS), ``signoff_first.rst``
 (the first full sign-off run, whose slack is sign-off's own extraction with
-maximum RC).
+maximum RC), ``flow_rework.rst`` (the trials behind the reworked flow),
+``route_freeze.rst`` and ``signoff_freeze.rst`` (the routed base at RTL freeze
+and its full sign-off run). "a7d74b1-" marks a trial with flow scripts between
+two commits, described in its record.

@@ -6,56 +6,73 @@ aggregator to the event builder as RoCEv2 RDMA WRITE Only packets over one
 retransmission from a replay store of one 512x64 SRAM per QP, takes fragments
 at 80 MHz through a 4 KB clock-crossing FIFO, and sends one 64-bit word per
 120 MHz cycle with a 64-bit-parallel ICRC. It is hardened flat in IHP SG13G2
-as the level `rtx_base`, in a 1:4 outline with the SRAM stack on the east edge.
+as the level `rtx_base`, in a 1:4 outline of 1034.4 x 4137.6 um with the SRAM
+stack on the east edge.
 
-<img src="runs/route_final.png" alt="rtx_base routed, north up: the SRAM stack on the east edge, main logic in the south" width="120">
+<img src="runs/freeze_final.png" alt="rtx_base routed, north up: the SRAM stack on the east edge, main logic in the south" width="120">
 
-**Status: not signed off.** `rtx_base` is routed to GDS with DRC, LVS,
-routing, antennas, equivalence, crossings, gate-level simulation and coverage
-passing in the first full sign-off run. Setup at the slow corner, output hold,
-port skew, clock slew and electrical limits are still missed; they are listed
-in `signoff/pending`. RTL freeze is not declared and the outline is not yet
-derived from the routed base. The routed figures come from RTL older than the
-last two RTL fixes (an unaligned-address decode and simulation-only checks),
-and a rebuild on the current RTL has not finished yet. The final drop
-(`rtx_final`) is not started.
+**Status: not signed off.** `rtx_base` is routed to GDS at the outline derived at
+RTL freeze, and the full sign-off run of that layout (runs/signoff_freeze.rst)
+ended `SIGNOFF FAIL`. LVS, equivalence, gate-level simulation, crossings,
+bench, coverage, mutants, power and static drop pass. Setup at slow misses by
+2.191 ns, hold by 0.091 ns at fast, and clock pin slew, electrical limits,
+antennas, routing rules, DRC and one goal fail; every miss is a row of
+`signoff/pending` with its figure and cause.
+
+RTL freeze is declared at commit 0f10ec5. From there on an RTL change needs a
+reason from a report, a review finding or a failing test, written in its
+commit. The outline and the pin list are frozen with it (see *Fragment sender
+specification*, Outline). The final drop (`rtx_final`) is not started.
 
 ## Targets and results
 
 | target | specification | result | run | commit |
 |---|---|---|---|---|
-| core clock 120 MHz, routed, slow corner, 5% OCV | no negative slack | setup -0.743 ns (sign-off), -0.232 ns (flow); hold met | first full sign-off run, runs/route.rst | RTL b22e2a7, flow 9c0f735 |
-| ingress clock 80 MHz, AXI clock 60 MHz | no negative slack | met in both modes at both corners | runs/route.rst | RTL b22e2a7, flow 9c0f735 |
-| output hold on `pkt_*` | no negative slack | -0.086 ns at fast | first full sign-off run | RTL b22e2a7, flow 9c0f735 |
-| port register skew | 0.5 ns | 0.884 ns on clk_core at slow | first full sign-off run | RTL b22e2a7, flow 9c0f735 |
-| utilization, base | 51% at RTL freeze | 52.4% routed (0.934 mm2 of cells, 1.202 mm2 of macros) | first full sign-off run | RTL b22e2a7, flow 9c0f735 |
-| size | about 29,000 cells | 36,327 logic cells at 6 QPs | sign-off size check | RTL b22e2a7, flow 9c0f735 |
-| throughput | 100% | 100% | bench, `make bench` | c637029 |
-| NAK to first replayed word | at most 6 cycles | 5 cycles | bench, `make bench` | c637029 |
-| static IR drop | 3% per rail | 0.165% (69.4 mW) | power and drop checks after the full run | RTL b22e2a7, flow 9c0f735 |
-| DRC, LVS, antennas | clean | clean | first full sign-off run | RTL b22e2a7, flow 9c0f735 |
-| coverage | 90% of lines and branches | 99.5% lines, 98.8% branches | first full sign-off run | RTL b22e2a7, flow 9c0f735 |
-| mutants | 85% and 70% | 96.7% (29 of 30), 90% (18 of 20); three survivors in runs/mutants.rst | `signoff --only design,bench,mutants` | cdaf513 |
+| core clock 120 MHz, routed, slow corner, 5% OCV | no negative slack | setup -2.191 ns (189 endpoints, TNS -85.0 ns) | runs/signoff_freeze.rst | RTL 0f10ec5, flow e436891 |
+| hold, fast corner | no negative slack | -0.091 ns, 8 shift endpoints | runs/signoff_freeze.rst | RTL 0f10ec5, flow e436891 |
+| ingress clock 80 MHz, AXI clock 60 MHz | no negative slack | met in both modes at all corners | runs/signoff_freeze.rst | RTL 0f10ec5, flow e436891 |
+| output hold on `pkt_*`, port register skew | no negative slack, 0.5 ns | both met | runs/signoff_freeze.rst | RTL 0f10ec5, flow e436891 |
+| utilization, base | 51% at RTL freeze | 51.2% routed (0.962 mm2 of cells, 1.202 mm2 of macros, core 4.230 mm2) | runs/route_freeze.rst | RTL 0f10ec5, flow e436891 |
+| outline | 1:4, set at RTL freeze | 1034.4 x 4137.6 um, 4,279,930 um2 | *Fragment sender specification*, Outline | ca4bf77 |
+| final drop | at most 55% | 52.8% (estimate, 8% more cell area) | *Fragment sender specification*, Outline | ca4bf77 |
+| size | about 29,000 cells | 36,327 logic cells at 6 QPs (first full run) | runs/signoff_first.rst | 9c0f735 |
+| throughput | 100% | 100% | bench in the full run | 0f10ec5 |
+| NAK to first replayed word | at most 6 cycles | 5 cycles in the bench; the goals check reads 15 (open) | runs/signoff_freeze.rst | 0f10ec5 |
+| static IR drop | 3% per rail | passes (71.5 mW) | runs/signoff_freeze.rst | RTL 0f10ec5, flow e436891 |
+| LVS | clean | clean | runs/signoff_freeze.rst | RTL 0f10ec5, flow e436891 |
+| DRC, routing rules, antennas | clean | minimum-area markers (patches dropped), 240 antenna nets | runs/signoff_freeze.rst | RTL 0f10ec5, flow e436891 |
+| coverage | 90% of lines and branches | 99.8% lines, 99.0% branches | runs/signoff_freeze.rst | 0f10ec5 |
+| mutants | 85% and 70% | 96.7% (29 of 30), 90% (18 of 20) | runs/signoff_freeze.rst | 0f10ec5 |
+| scan flush, reset to known outputs | every chain, every control output | pass on the routed netlist | runs/signoff_freeze.rst | e436891 |
 
-The first full sign-off run read a layout synthesized before the per-QP
-register decode fix, so its RTL comparison fails; the figures above come from
-that layout.
+The routed layout was made with `flow/route.tcl` before its last change (the
+database is now written before extraction); that change has not yet been
+run through sign-off.
 
 ## Building and testing
 
 The project needs the machine's `signoff` command, which is its sign-off,
-OpenROAD-flow-scripts with OpenROAD and Yosys, the ihp-sg13g2 PDK, Verilator
-and KLayout. `make model` also needs the Debian package `rumur`.
+OpenROAD-flow-scripts with OpenROAD and Yosys, the ihp-sg13g2 PDK, Verilator,
+Icarus Verilog and KLayout. `make model` also needs the Debian package
+`rumur`.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: lock, design rules, bench and mutants through `signoff`, the flow to global placement with its checks, `signoff run --early` on the placed database, placement, and the floorplan and scan checks, which must also fail on their bad inputs |
+| `make ci` | the test command: lock, design rules, bench, mutants and coverage through `signoff`, the flow to global placement with its checks, `signoff run --early` on the placed database, placement, the floorplan and scan checks, and the scan flush and reset checks on the placed netlist, each of which must also fail on its bad inputs |
 | `make bench` | every bench run on the RTL through `signoff` |
 | `make -f flow/flow.mk place` | synthesis, floorplan, grid and placement in `build/rtx_base/` |
-| `make -f flow/flow.mk gds` | the same, then clock tree, routing and the GDS |
-| `signoff run signoff/rtx_base.toml` | the full sign-off of the routed database (about half an hour) |
+| `make -f flow/flow.mk gds` | the same, then clock tree, routing and the GDS (about 70 minutes on 8 threads) |
+| `make -f flow/flow.mk handoff` | GDS, netlists, abstract LEF, a Liberty timing model per corner, SPEF per corner and SDC in `build/rtx_base/handoff/` |
+| `make checks` | the project's own checks on the routed netlist and layout: scan flush, reset with four-state values, outline, utilization, pins and chains |
+| `make signoff` | `make checks`, their bad-input cases, then the full `signoff run signoff/rtx_base.toml --record` (about half an hour) |
 | `make model` | the Murphi models of the retransmit protocol (outside CI) |
 | `make lint` | Verilator lint of the RTL |
+
+Only `SIGNOFF PASS` from `signoff run` signs the block off. The project's own
+checks cover what that command does not judge (*Fragment sender
+specification*, Project checks); they do not repeat its checks. The block is
+flat, so there is no separate flat-timing check, and the SDC sets no slew
+limit, so there is no clock slew script.
 
 `build/` may be a link to a cache folder. Each flow stage reruns when the
 content of its inputs changes. The sign-off command keeps one list of open
@@ -68,9 +85,10 @@ items, so failing bench runs are listed in `signoff/pending` too.
 | `rtl/` | the RTL, one module per file |
 | `tb/` | the testbench and its reference model |
 | `constraints/` | SDC for the modes `func` and `shift` |
-| `flow/` | synthesis settings, the floorplan, grid, placement, clock tree, routing and GDS stages, the pin list |
+| `flow/` | synthesis settings, the floorplan, grid, placement, clock tree, routing, GDS and hand-off stages, the pin list |
 | `model/` | Murphi models of the retransmit protocol |
 | `signoff/` | sign-off configuration and `signoff/pending`, the open items |
 | `doc/` | specification, interface, integration notes, design review |
 | `runs/` | the table of runs and a record of each run that decided something |
 | `scripts/` | the project's own checks, the CI driver and the cell count |
+| `tests/` | gate-level testbenches of the scan and reset checks and the bad inputs of the checks |
