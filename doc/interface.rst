@@ -289,9 +289,12 @@ cycles from the later of (a) the edge that samples the NAK and (b) the edge that
 transfers the last word of each packet in progress at that edge, to the edge
 that transfers the first word of the replayed packet. With ``pkt_ready`` high,
 a packet is in progress at edge E if its first word is transferred no later
-than E + 4. When two NAKs are taken close together, the second one's latency
-counts from the later of its own (a) and (b) and the last word of the first
-NAK's replayed packet. The bench prints the worst NAK of the run. The design
+than E + 4. NAKs that wait for the same packet boundary are replayed in
+round-robin order, which need not be the order in which they were taken.
+The one replayed later counts from the later of its own (a) and (b) and the
+last word of the other's replayed packet. A NAK granted from its register in
+the cycle after it is sampled never passes a waiting one, so this allowance
+never applies to it. The bench prints the worst NAK of the run. The design
 gives 5 cycles at an idle output and 1 cycle after a packet in progress. The
 figure is measured with ``pkt_ready`` high and MAC buffers free from the NAK to
 the replayed word.

@@ -1186,33 +1186,53 @@ module rtx_tb;
   endfunction
 
   // Worst NAK latency under the stated conditions; -1 when no NAK qualifies.
+  // Two NAKs taken close together are replayed in the scheduler's order, which need not be the
+  // order of sampling, so the one replayed later counts from the end of the other's replay.
   int nak_measured;
   function automatic int nak_latency(bit print_each);
     int     worst;
-    longint previous_replay_last;
+    int     replay_of [$];
     worst = -1;
     nak_measured = 0;
-    previous_replay_last = 0;
+
+    // replayed packet of each NAK
+    foreach (nak_log_cycle[nak]) begin
+      int replay;
+      replay = -1;
+      foreach (log_first[index])
+        if (replay < 0 && log_first[index] > nak_log_cycle[nak] + GRANT_LEAD && log_qp[index] == nak_log_qp[nak] &&
+            log_psn[index] == nak_log_psn[nak])
+          replay = index;
+      replay_of.push_back(replay);
+    end
+
     foreach (nak_log_cycle[nak]) begin
       longint sample;
       longint start;
       int     replay;
       sample = nak_log_cycle[nak];
       start = sample;
-      replay = -1;
-      foreach (log_first[index]) begin
-        if (log_first[index] <= sample + GRANT_LEAD && log_last[index] >= sample && log_last[index] > start)
-          start = log_last[index];
-        if (replay < 0 && log_first[index] > sample + GRANT_LEAD && log_qp[index] == nak_log_qp[nak] &&
-            log_psn[index] == nak_log_psn[nak])
-          replay = index;
-      end
+      replay = replay_of[nak];
       if (replay < 0)
         continue;
-      // a previous NAK whose replay had not ended counts as in progress
-      if (previous_replay_last > start && previous_replay_last < log_first[replay])
-        start = previous_replay_last;
-      previous_replay_last = log_last[replay];
+      foreach (log_first[index])
+        if (log_first[index] <= sample + GRANT_LEAD && log_last[index] >= sample && log_last[index] > start)
+          start = log_last[index];
+
+      // another flagged NAK's replay that went out between this NAK and its own replay; a NAK
+      // granted from its register in the cycle after sampling must not pass a flagged one
+      foreach (nak_log_cycle[other]) begin
+        int  other_replay;
+        bit  other_flagged;
+        other_replay = replay_of[other];
+        if (other == nak || other_replay < 0)
+          continue;
+        other_flagged = log_first[other_replay] > nak_log_cycle[other] + GRANT_LEAD + 1;
+        if (other_flagged && log_first[other_replay] > sample + GRANT_LEAD &&
+            log_first[other_replay] < log_first[replay] && log_last[other_replay] > start)
+          start = log_last[other_replay];
+      end
+
       if (!ready_was_high(sample - 6, log_first[replay]))
         continue;
       if (log_first[replay] - start > 200)

@@ -321,6 +321,105 @@
     wait_idle();
   endtask
 
+  // A NAK taken mid-packet flags its QP, and a second NAK for another QP is
+  // sampled shift cycles off the edge that leaves it in the NAK register at the
+  // grant edge ending that packet. One of the two QPs sits just above the
+  // round-robin pointer and the other just below it. A NAK granted from its
+  // register at that edge must not go ahead of the flagged QP.
+  task automatic boundary_round(input int packet_qp, input int shift, input bit flagged_above, output bit hit);
+    int          above_qp;
+    int          below_qp;
+    int          flagged_qp;
+    int          boundary_qp;
+    logic [23:0] flagged_psn;
+    logic [23:0] boundary_psn;
+    longint      last_word;
+    longint      flagged_sample;
+    longint      boundary_sample;
+    longint      first_replay;
+    longint      second_replay;
+    bit          flagged_first;
+    string       note;
+    int          first_index;
+    int          packet_index;
+    int          flagged_replay;
+    int          boundary_replay;
+    hit = 0;
+    above_qp = (packet_qp + 1) % model.num_qp;
+    below_qp = (packet_qp + model.num_qp - 1) % model.num_qp;
+    flagged_qp = flagged_above ? above_qp : below_qp;
+    boundary_qp = flagged_above ? below_qp : above_qp;
+
+    // one owed PSN each, then a long packet that moves the pointer
+    fill_window(flagged_qp, 1, 64);
+    fill_window(boundary_qp, 1, 64);
+    wait_idle();
+    flagged_psn = model.limit_seen[flagged_qp] - 1;
+    boundary_psn = model.limit_seen[boundary_qp] - 1;
+    first_index = log_first.size();
+    void'(queue_fragment(packet_qp, 1024, KIND_NORMAL));
+    wait_packet_start(packet_qp, last_word);
+    if (last_word - core_cycle < 100) begin
+      fail($sformatf("QP %0d packet started too late to place the NAKs before its end", packet_qp));
+      wait_idle();
+      ack_all(flagged_qp);
+      ack_all(boundary_qp);
+      ack_all(packet_qp);
+      wait_idle();
+      return;
+    end
+
+    // A NAK word due at cycle E is sampled at E + 1.
+    flagged_sample = last_word - random_range(20, 90);
+    boundary_sample = last_word - GRANT_LEAD + shift;
+    send_nak(flagged_qp, flagged_psn, 0, int'(flagged_sample - core_cycle - 1));
+    send_nak(boundary_qp, boundary_psn, 0, int'(boundary_sample - core_cycle - 1));
+    wait_idle();
+
+    // the long packet and both replays
+    packet_index = -1;
+    flagged_replay = -1;
+    boundary_replay = -1;
+    for (int index = first_index; index < log_first.size(); index++) begin
+      if (packet_index < 0 && log_qp[index] == packet_qp)
+        packet_index = index;
+      else if (flagged_replay < 0 && log_qp[index] == flagged_qp && log_psn[index] == flagged_psn &&
+               log_first[index] > flagged_sample + GRANT_LEAD)
+        flagged_replay = index;
+      else if (boundary_replay < 0 && log_qp[index] == boundary_qp && log_psn[index] == boundary_psn &&
+               log_first[index] > boundary_sample + GRANT_LEAD)
+        boundary_replay = index;
+    end
+
+    // order at the boundary
+    if (packet_index < 0 || flagged_replay < 0 || boundary_replay < 0)
+      fail($sformatf("QP %0d packet, QP %0d or QP %0d replay missing (shift %0d)", packet_qp, flagged_qp,
+                     boundary_qp, shift));
+    else begin
+      flagged_first = log_first[flagged_replay] < log_first[boundary_replay];
+      first_replay = flagged_first ? log_first[flagged_replay] : log_first[boundary_replay];
+      second_replay = flagged_first ? log_first[boundary_replay] : log_first[flagged_replay];
+      hit = boundary_sample + GRANT_LEAD + 1 == first_replay;
+      note = hit ? ", in the register at the grant edge" : "";
+      $display("NAK pair after QP %0d packet ending at %0d: QP %0d flagged at %0d, QP %0d sampled at %0d %s%s",
+               packet_qp, log_last[packet_index], flagged_qp, flagged_sample, boundary_qp, boundary_sample,
+               $sformatf("(shift %0d)", shift), note);
+      $display("NAK pair replays: QP %0d at %0d, then QP %0d at %0d", flagged_first ? flagged_qp : boundary_qp,
+               first_replay, flagged_first ? boundary_qp : flagged_qp, second_replay);
+      if (log_first[flagged_replay] <= flagged_sample + GRANT_LEAD + 1)
+        fail($sformatf("QP %0d NAK sampled at %0d inside QP %0d packet was granted at once", flagged_qp,
+                       flagged_sample, packet_qp));
+      if (log_first[boundary_replay] < log_first[flagged_replay] &&
+          log_first[boundary_replay] == boundary_sample + GRANT_LEAD + 1)
+        fail($sformatf("QP %0d granted from its NAK register at %0d ahead of flagged QP %0d (NAK at %0d)",
+                       boundary_qp, log_first[boundary_replay] - GRANT_LEAD, flagged_qp, flagged_sample));
+    end
+    ack_all(flagged_qp);
+    ack_all(boundary_qp);
+    ack_all(packet_qp);
+    wait_idle();
+  endtask
+
   // Core reset while a fragment of an absent QP is being discarded.
   task automatic reset_in_discard(input int words_before);
     rtx_fragment fragment;
@@ -355,6 +454,8 @@
   endtask
 
   task automatic test_priority();
+    int boundary_hits [2];
+    bit hit;
     measure_throughput = 1;
     measure_latency = 2;
     watchdog_cycles = 300000;
@@ -366,6 +467,17 @@
     open_credit();
     for (int rewound = 0; rewound < model.num_qp; rewound++)
       priority_round(rewound);
+
+    // flagged NAK against a NAK registered at the grant edge
+    boundary_hits = '{0, 0};
+    for (int shift = -3; shift <= 3; shift++)
+      for (int above = 0; above < 2; above++) begin
+        boundary_round((2 * (shift + 3) + above) % model.num_qp, shift, above, hit);
+        boundary_hits[above] += hit;
+      end
+    if (boundary_hits[0] == 0 || boundary_hits[1] == 0)
+      fail($sformatf("no NAK in the register at the grant edge (%0d with the flagged QP below the pointer, %0d above)",
+                     boundary_hits[0], boundary_hits[1]));
     settle(100, 20000);
     check_everything();
 
