@@ -587,3 +587,14 @@ base missed. From here on an RTL change needs a reason from a report, a review
 finding or a failing test, written in its commit. The outline and the pin list
 were set at freeze (see Outline) and are locked with the other targets for the
 final drop.
+
+Changes after freeze:
+
+==========  ============================================  =====================================
+module      change                                        reason
+==========  ============================================  =====================================
+retransmit  a NAK in the register at a packet boundary    bench run ``priority`` failed: the
+            is granted in parallel with its rewind only   registered NAK went ahead of a flagged
+            when no other QP's priority flag is set       QP (NAK latency 17 cycles, limit 6),
+                                                          against the grant order above
+==========  ============================================  =====================================

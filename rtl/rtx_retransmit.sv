@@ -218,7 +218,22 @@ module rtx_retransmit #(
   assign nak_taken = ack_known & sel_sendable & is_nak_sequence & in_nak_range;
   assign fatal_taken = ack_known & sel_sendable & is_nak_fatal & in_ack_range;
 
-  assign nak_request = nak_taken & rewind_allowed & !at_limit;
+  // A same-cycle NAK is granted only when no other QP waits on its priority flag, since flagged
+  // QPs go first at a packet boundary.
+  logic nak_rewind;
+  logic other_flagged;
+
+  always_comb begin
+    other_flagged = 1'b0;
+    for (int q = 0; q < NUM_QP; q++) begin
+      if (priority_request[q] & (ack_index != 3'(q))) begin
+        other_flagged = 1'b1;
+      end
+    end
+  end
+
+  assign nak_rewind = nak_taken & rewind_allowed & !at_limit;
+  assign nak_request = nak_rewind & !other_flagged;
   assign nak_qp = ack_index;
   assign nak_psn = ack_psn;
 
@@ -529,7 +544,7 @@ module rtx_retransmit #(
           qp_fatal <= 1'b1;
           qp_fatal_code <= ack_code;
         end
-        if (nak_here & nak_request & !priority_here) begin
+        if (nak_here & nak_rewind & !priority_here) begin
           qp_priority_flag <= 1'b1;
         end else if (grant_here | ack_here | exhaust | fatal_here) begin
           qp_priority_flag <= 1'b0;
