@@ -420,6 +420,128 @@
     wait_idle();
   endtask
 
+  // A fragment that crosses the ring end goes out as two packets. When the
+  // next length would not fit, a fragment of exactly the room left takes the
+  // QP's ring offset back to 0.
+  task automatic make_ring_room(input int qp, input int length);
+    longint room;
+    room = longint'(model.qp_config[qp].ring_size) - model.ring_offset[qp];
+    if (room < length) begin
+      void'(queue_fragment(qp, int'(room), KIND_NORMAL));
+      wait_packets(qp, 1);
+      ack_all(qp);
+      wait_idle();
+    end
+  endtask
+
+  // A QP flagged mid-packet is passed over at the boundary for another flagged
+  // QP, while the QP after that one in round-robin order has a fresh packet
+  // ready. A word for the waiting QP is sampled shift cycles off the edge that
+  // leaves it in the ACK register at the grant edge ending the packet: either a
+  // duplicate ACK after the NAK that flagged it, or that NAK itself. An ignored
+  // ACK must not clear the flag, and a NAK that is not granted must set it.
+  task automatic held_flag_round(input int word_qp, input int shift, input bit duplicate_ack, output bit hit);
+    int          packet_qp;
+    int          flagged_qp;
+    int          fresh_qp;
+    logic [23:0] flagged_psn;
+    logic [23:0] word_psn;
+    longint      last_word;
+    longint      flagged_sample;
+    longint      nak_sample;
+    longint      word_sample;
+    string       sampling;
+    string       note;
+    int          first_index;
+    int          packet_index;
+    int          flagged_replay;
+    int          word_replay;
+    int          fresh_index;
+    hit = 0;
+    packet_qp = (word_qp + 1) % model.num_qp;
+    flagged_qp = (word_qp + 2) % model.num_qp;
+    fresh_qp = (word_qp + 3) % model.num_qp;
+
+    // one owed PSN each, then a long packet that moves the pointer
+    make_ring_room(packet_qp, 1024);
+    fill_window(flagged_qp, 1, 64);
+    fill_window(word_qp, 1, 64);
+    wait_idle();
+    flagged_psn = model.limit_seen[flagged_qp] - 1;
+    word_psn = model.limit_seen[word_qp] - 1;
+    first_index = log_first.size();
+    void'(queue_fragment(packet_qp, 1024, KIND_NORMAL));
+    wait_packet_start(packet_qp, last_word);
+    void'(queue_fragment(fresh_qp, 256, KIND_NORMAL));
+    if (last_word - core_cycle < 100) begin
+      fail($sformatf("QP %0d packet started too late to place the words before its end", packet_qp));
+      wait_idle();
+      ack_all(flagged_qp);
+      ack_all(word_qp);
+      ack_all(packet_qp);
+      ack_all(fresh_qp);
+      wait_idle();
+      return;
+    end
+
+    // A word due at cycle E is sampled at E + 1.
+    flagged_sample = last_word - random_range(60, 90);
+    word_sample = last_word - GRANT_LEAD + shift;
+    send_nak(flagged_qp, flagged_psn, 0, int'(flagged_sample - core_cycle - 1));
+    if (duplicate_ack) begin
+      nak_sample = last_word - random_range(20, 50);
+      send_nak(word_qp, word_psn, 0, int'(nak_sample - core_cycle - 1));
+      send_ack(word_qp, word_psn - 24'd1, 31, int'(word_sample - core_cycle - 1));
+    end else
+      send_nak(word_qp, word_psn, 0, int'(word_sample - core_cycle - 1));
+    wait_idle();
+
+    // the long packet, both replays and the fresh packet
+    packet_index = -1;
+    flagged_replay = -1;
+    word_replay = -1;
+    fresh_index = -1;
+    for (int index = first_index; index < log_first.size(); index++) begin
+      if (packet_index < 0 && log_qp[index] == packet_qp)
+        packet_index = index;
+      else if (flagged_replay < 0 && log_qp[index] == flagged_qp && log_psn[index] == flagged_psn &&
+               log_first[index] > flagged_sample + GRANT_LEAD)
+        flagged_replay = index;
+      else if (word_replay < 0 && log_qp[index] == word_qp && log_psn[index] == word_psn && packet_index >= 0)
+        word_replay = index;
+      else if (fresh_index < 0 && log_qp[index] == fresh_qp)
+        fresh_index = index;
+    end
+
+    // order at the two boundaries
+    if (packet_index < 0 || flagged_replay < 0 || word_replay < 0 || fresh_index < 0)
+      fail($sformatf("QP %0d packet, QP %0d or QP %0d replay or QP %0d fresh packet missing (shift %0d)", packet_qp,
+                     flagged_qp, word_qp, fresh_qp, shift));
+    else begin
+      hit = word_sample + GRANT_LEAD + 1 == log_first[flagged_replay];
+      note = hit ? ", in the register at the grant edge" : "";
+      if (duplicate_ack)
+        sampling = $sformatf("NAK sampled at %0d, duplicate ACK at %0d", nak_sample, word_sample);
+      else
+        sampling = $sformatf("NAK sampled at %0d", word_sample);
+      $display("Held flag after QP %0d packet ending at %0d: QP %0d flagged at %0d, QP %0d %s (shift %0d)%s",
+               packet_qp, log_last[packet_index], flagged_qp, flagged_sample, word_qp, sampling, shift, note);
+      $display("Held flag replays: QP %0d at %0d, QP %0d at %0d, QP %0d fresh at %0d", flagged_qp,
+               log_first[flagged_replay], word_qp, log_first[word_replay], fresh_qp, log_first[fresh_index]);
+      if (flagged_replay != packet_index + 1)
+        fail($sformatf("QP %0d went out at %0d after QP %0d packet, ahead of flagged QP %0d", log_qp[packet_index + 1],
+                       log_first[packet_index + 1], packet_qp, flagged_qp));
+      else if (word_replay != flagged_replay + 1)
+        fail($sformatf("QP %0d went out at %0d ahead of flagged QP %0d (%s, shift %0d)", log_qp[flagged_replay + 1],
+                       log_first[flagged_replay + 1], word_qp, sampling, shift));
+    end
+    ack_all(flagged_qp);
+    ack_all(word_qp);
+    ack_all(packet_qp);
+    ack_all(fresh_qp);
+    wait_idle();
+  endtask
+
   // Core reset while a fragment of an absent QP is being discarded.
   task automatic reset_in_discard(input int words_before);
     rtx_fragment fragment;
@@ -455,6 +577,7 @@
 
   task automatic test_priority();
     int boundary_hits [2];
+    int held_hits [2];
     bit hit;
     measure_throughput = 1;
     measure_latency = 2;
@@ -478,6 +601,22 @@
     if (boundary_hits[0] == 0 || boundary_hits[1] == 0)
       fail($sformatf("no NAK in the register at the grant edge (%0d with the flagged QP below the pointer, %0d above)",
                      boundary_hits[0], boundary_hits[1]));
+
+    // flag held over a boundary, word at the grant edge
+    if (model.num_qp < 4)
+      fail($sformatf("%0d QPs, too few to hold a flag over a boundary", model.num_qp));
+    else
+      for (int word_qp = 0; word_qp < model.num_qp; word_qp++) begin
+        held_hits = '{0, 0};
+        for (int shift = -3; shift <= 3; shift++)
+          for (int duplicate = 0; duplicate < 2; duplicate++) begin
+            held_flag_round(word_qp, shift, duplicate, hit);
+            held_hits[duplicate] += hit;
+          end
+        if (held_hits[0] == 0 || held_hits[1] == 0)
+          fail($sformatf("no word of QP %0d in the register at the grant edge (%0d NAKs, %0d duplicate ACKs)", word_qp,
+                         held_hits[0], held_hits[1]));
+      end
     settle(100, 20000);
     check_everything();
 
