@@ -1,6 +1,7 @@
 source flow/common.tcl
 source flow/settings.tcl
 source flow/repair.tcl
+source flow/clock_balance.tcl
 read_db $build_dir/4_place.odb
 read_sdc constraints/rtx_func.sdc
 
@@ -32,6 +33,15 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 source /opt/signoff/sdc.tcl
 set ::clock_tree_built 1
+
+# LEAF BALANCE
+# Late leaves of the register tree move to earlier tree nets, two passes on placement estimates; a
+# third pass in the trial moved leaves onto nets that the first two had slowed.
+set leaf_target [mean_clock_arrival clk_core slow]
+for {set pass 0} {$pass < 2} {incr pass} {
+  puts "leaf balance pass $pass: [balance_clock_leaves _clk_core_regs $leaf_target $leaf_tolerance] leaves moved"
+  estimate_parasitics -placement
+}
 
 # Arrival of a clock pin at the slow or fast corner, in ns.
 proc clock_arrival {pin corner} {

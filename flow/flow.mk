@@ -109,7 +109,7 @@ $(BUILD_DIR)/4_place.png: $(BUILD_DIR)/hash/picture
 
 # CLOCK TREE
 $(BUILD_DIR)/hash/cts: FORCE | $(BUILD_DIR)/4_place.odb
-	$(call input_hash,$(BUILD_DIR)/4_place.odb flow/cts.tcl $(FUNC_SDC))
+	$(call input_hash,$(BUILD_DIR)/4_place.odb flow/cts.tcl flow/clock_balance.tcl $(FUNC_SDC))
 
 $(BUILD_DIR)/5_cts.odb: $(BUILD_DIR)/hash/cts
 	$(call run_stage,flow/cts.tcl,5_cts)

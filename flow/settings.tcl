@@ -23,6 +23,7 @@ set cts_cluster_size 8                                  ;# IHP's fanout limit
 set cts_cluster_diameter 60
 set cts_buffer_distance 200                              ;# the kit's fanout limit binds the root too (50 to 200 um)
 set macro_clock_advance 1.0                             ;# SRAM clock pins ahead of the registers, slow corner
+set leaf_tolerance 0.10                                 ;# leaf later than the mean by more moves up the tree
 
 # TIMING REPAIR
 # Setup margins fall stage by stage: the tree adds about 0.5 ns of skew to the ideal clocks and global
@@ -31,7 +32,7 @@ set place_setup_margin 0.8
 set cts_setup_margin 0.4
 set global_route_setup_margin 0.2
 set setup_margin 0.10
-set hold_margin 0.08
+set hold_margin 0.15                                    ;# 0.08 left -0.091 ns at fast after routing
 
 
 # ELECTRICAL REPAIR
