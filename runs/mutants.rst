@@ -33,3 +33,16 @@ mutant                                                              why no run c
 
 The reasons in the right column are reasoning from the RTL, not proofs. None of
 the survivors was removed by a change to the design or the draw.
+
+The grant-order fix of commit ecdc75a changed the RTL, and with it the draw.
+Its run (``signoff run signoff/rtx_base.toml --only coverage,mutants``, before
+commit ba01c2b) caught 29 of 30 (96.7%) and 17 of 20 (85%). The three known
+survivors above came back, and one new control survivor: QP 1's parallel NAK
+grant (``priority_here``) with ``nak_request`` tied high. That mutant only
+changes QP 1's priority flag at a grant edge where the ACK register holds QP 1's
+index and the scheduler grants another QP. The ``priority`` run now holds a
+flagged QP against an ignored duplicate ACK and against a NAK of its own QP that
+waits behind another flagged QP, with the word swept from 3 cycles before to 3
+cycles after the grant edge (commit ba01c2b). A copy of the RTL with the mutant
+patched in fails that run, with the replay order error and a NAK latency of 41.
+
