@@ -18,12 +18,13 @@ for match in instance_pattern.finditer(text):
             drivers[pins[pin]] = (match, pins)
 
 # FLOP BEHIND THE PORT
+# Buffers and the hold repair's delay cells are passed through.
 net = port
 while True:
     if net not in drivers:
         sys.exit(f"no cell drives {net} on the way from {port}")
     match, pins = drivers[net]
-    if re.match(r"sg13g2_buf_\d+$", match[1]):
+    if re.match(r"sg13g2_(buf_\d+|dlygate\w+)$", match[1]):
         net = pins["A"]
         continue
     break
