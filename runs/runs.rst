@@ -16,6 +16,9 @@ first full sign-off         9c0f735     sign-off    -0.743     -20.1            
 max wire length trial       f7b815f     global rt   n/a        n/a              n/a       541       n/a  52.5%
 repair on FastRoute trial   a7d74b1-    global rt   -0.41      -3.4             -0.64     0         n/a  52.5%
 freeze, 1034.4 x 4137.6     e436891     sign-off    -2.191     -85.0            -0.091    0         0    51.2%
+diodes on global routes     5f5682e-    routed      n/a        n/a              n/a       0         n/a  n/a
+leaf balance, grant fix     5f5682e     sign-off    -0.175     -0.90            +0.011    0         0    51.7%
+repair on routed database   5f5682e+    routed      n/a        n/a              n/a       0         538k n/a
 ==========================  ==========  ==========  =========  ===============  ========  ========  ===  ===========
 
 WNS and TNS are clk_core in func at the slow corner. Hold is the worst of
@@ -28,5 +31,10 @@ Records: ``synth_num_qp.rst`` (the choice of ``NUM_QP``), ``place.rst``
 (the first full sign-off run, whose slack is sign-off's own extraction with
 maximum RC), ``flow_rework.rst`` (the trials behind the reworked flow),
 ``route_freeze.rst`` and ``signoff_freeze.rst`` (the routed base at RTL freeze
-and its full sign-off run). "a7d74b1-" marks a trial with flow scripts between
-two commits, described in its record.
+and its full sign-off run), ``route_balance.rst`` and ``signoff_balance.rst``
+(the rebuild with leaf balancing after the grant-order fix, and its full
+sign-off run). "a7d74b1-" and "5f5682e-" mark trials with flow scripts between
+two commits, and "5f5682e+" a trial script that is not part of the flow; each
+is described in its record. The two 5f5682e trials stopped: the first left 47
+nets unrouted, and the second stopped in detailed routing with 538,273
+violations.

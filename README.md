@@ -9,45 +9,59 @@ at 80 MHz through a 4 KB clock-crossing FIFO, and sends one 64-bit word per
 as the level `rtx_base`, in a 1:4 outline of 1034.4 x 4137.6 um with the SRAM
 stack on the east edge.
 
-<img src="runs/freeze_final.png" alt="rtx_base routed, north up: the SRAM stack on the east edge, main logic in the south" width="120">
+<img src="runs/balance_final.png" alt="rtx_base routed, north up: the SRAM stack on the east edge, main logic in the south" width="120">
 
 **Status: not signed off.** `rtx_base` is routed to GDS at the outline derived at
-RTL freeze, and the full sign-off run of that layout (runs/signoff_freeze.rst)
-ended `SIGNOFF FAIL`. LVS, equivalence, gate-level simulation, crossings,
-bench, coverage, mutants, power and static drop pass. Setup at slow misses by
-2.191 ns, hold by 0.091 ns at fast, and clock pin slew, electrical limits,
-antennas, routing rules, DRC and one goal fail; every miss is a row of
-`signoff/pending` with its figure and cause.
+RTL freeze, and the full sign-off run of the current layout
+(runs/signoff_balance.rst) ended `SIGNOFF OPEN` with every miss listed as
+pending. LVS, DRC, routing rules,
+equivalence, gate-level simulation, crossings, hold, bench, coverage, mutants,
+goals, power and static drop pass. Setup at slow misses by 0.175 ns on 11
+endpoints, one clock pin is over the slew limit, 17 pins over the slew limit
+and 11 over the capacitance limit, and 237 nets break an antenna rule. Every
+miss is a row of `signoff/pending` with its figure and cause. No timing or
+electrical repair follows detailed routing: a repair trial on the routed
+database did not converge in the router (runs/route_balance.rst).
 
 RTL freeze is declared at commit 0f10ec5. From there on an RTL change needs a
 reason from a report, a review finding or a failing test, written in its
-commit. The outline and the pin list are frozen with it (see *Fragment sender
-specification*, Outline). The final drop (`rtx_final`) is not started.
+commit. One change followed, for a failing bench run (see *Fragment sender
+specification*, RTL freeze). The outline and the pin list are frozen with it
+(see *Fragment sender specification*, Outline). The final drop (`rtx_final`)
+is not started.
 
 ## Targets and results
 
 | target | specification | result | run | commit |
 |---|---|---|---|---|
-| core clock 120 MHz, routed, slow corner, 5% OCV | no negative slack | setup -2.191 ns (189 endpoints, TNS -85.0 ns) | runs/signoff_freeze.rst | RTL 0f10ec5, flow e436891 |
-| hold, fast corner | no negative slack | -0.091 ns, 8 shift endpoints | runs/signoff_freeze.rst | RTL 0f10ec5, flow e436891 |
-| ingress clock 80 MHz, AXI clock 60 MHz | no negative slack | met in both modes at all corners | runs/signoff_freeze.rst | RTL 0f10ec5, flow e436891 |
-| output hold on `pkt_*`, port register skew | no negative slack, 0.5 ns | both met | runs/signoff_freeze.rst | RTL 0f10ec5, flow e436891 |
-| utilization, base | 51% at RTL freeze | 51.2% routed (0.962 mm2 of cells, 1.202 mm2 of macros, core 4.230 mm2) | runs/route_freeze.rst | RTL 0f10ec5, flow e436891 |
-| outline | 1:4, set at RTL freeze | 1034.4 x 4137.6 um, 4,279,930 um2 | *Fragment sender specification*, Outline | ca4bf77 |
-| final drop | at most 55% | 52.8% (estimate, 8% more cell area) | *Fragment sender specification*, Outline | ca4bf77 |
-| size | about 29,000 cells | 36,327 logic cells at 6 QPs (first full run) | runs/signoff_first.rst | 9c0f735 |
-| throughput | 100% | 100% | bench in the full run | 0f10ec5 |
-| NAK to first replayed word | at most 6 cycles | 5 cycles in the bench; the goals check reads 15 (open) | runs/signoff_freeze.rst | 0f10ec5 |
-| static IR drop | 3% per rail | passes (71.5 mW) | runs/signoff_freeze.rst | RTL 0f10ec5, flow e436891 |
-| LVS | clean | clean | runs/signoff_freeze.rst | RTL 0f10ec5, flow e436891 |
-| DRC, routing rules, antennas | clean | minimum-area markers (patches dropped), 240 antenna nets | runs/signoff_freeze.rst | RTL 0f10ec5, flow e436891 |
-| coverage | 90% of lines and branches | 99.8% lines, 99.0% branches | runs/signoff_freeze.rst | 0f10ec5 |
-| mutants | 85% and 70% | 96.7% (29 of 30), 90% (18 of 20) | runs/signoff_freeze.rst | 0f10ec5 |
-| scan flush, reset to known outputs | every chain, every control output | pass on the routed netlist | runs/signoff_freeze.rst | e436891 |
+| core clock 120 MHz, routed, slow corner, 5% OCV | no negative slack | setup -0.175 ns (11 endpoints, TNS -0.90 ns) | runs/signoff_balance.rst | RTL ecdc75a, flow 5f5682e |
+| hold, fast corner | no negative slack | +0.011 ns | runs/signoff_balance.rst | RTL ecdc75a, flow 5f5682e |
+| ingress clock 80 MHz, AXI clock 60 MHz | no negative slack | met in both modes at all corners | runs/signoff_balance.rst | RTL ecdc75a, flow 5f5682e |
+| output hold on `pkt_*`, port register skew | no negative slack, 0.5 ns | both met (port skew 0.458 ns) | runs/signoff_balance.rst | RTL ecdc75a, flow 5f5682e |
+| utilization, base | 51% at RTL freeze | 51.7% routed (0.986 mm2 of cells, 1.202 mm2 of macros, core 4.230 mm2) | runs/signoff_balance.rst | RTL ecdc75a, flow 5f5682e |
+| outline | 1:4, set at RTL freeze | 1034.4 x 4137.6 um, 4,279,933 um2 | *Fragment sender specification*, Outline | ca4bf77 |
+| final drop | at most 55% | 53.6% (estimate: this run's cell area plus 8%) | runs/signoff_balance.rst | 5f5682e |
+| size | about 29,000 cells | 36,188 logic cells at 6 QPs | runs/signoff_balance.rst | ecdc75a |
+| throughput | 100% | 100% | runs/signoff_balance.rst | ecdc75a |
+| NAK to first replayed word | at most 6 cycles | 5 cycles, worst of all bench runs | runs/signoff_balance.rst | ecdc75a |
+| static IR drop | 3% per rail | 0.198% (2.4 mV) at 70.7 mW | runs/signoff_balance.rst | RTL ecdc75a, flow 5f5682e |
+| LVS, DRC, routing rules | clean | clean | runs/signoff_balance.rst | RTL ecdc75a, flow 5f5682e |
+| antennas | clean | 237 nets over the ratio | runs/signoff_balance.rst | RTL ecdc75a, flow 5f5682e |
+| coverage | 90% of lines and branches | 99.8% lines, 99.1% branches | runs/signoff_balance.rst | ecdc75a |
+| mutants | 85% and 70% | 96.7% (29 of 30), 90% (18 of 20) | runs/signoff_balance.rst | ba01c2b |
+| scan flush, reset to known outputs | every chain, every control output | pass on the routed netlist | runs/signoff_balance.rst | 5f5682e |
 
-The routed layout was made with `flow/route.tcl` before its last change (the
-database is now written before extraction); that change has not yet been
-run through sign-off.
+## Known weaknesses
+
+* The RTL clears a QP's priority flag on any ACK that it takes, also when the
+  QP still owes replays after that ACK. The rules in *Fragment sender
+  specification* clear it only at the QP's grant or when it owes no replay. No
+  bench run exercises the difference, and the RTL was not changed for it.
+* No repair runs after detailed routing, so the misses of the routed layout
+  stay. The antenna repair stops on congestion in its incremental global
+  route (GRT-0232) before it places a diode.
+* The kit's stricter antenna deck, run by hand once, reports 3,131 markers
+  (runs/signoff_balance.rst), which were not examined one by one.
 
 ## Building and testing
 
@@ -61,7 +75,7 @@ Icarus Verilog and KLayout. `make model` also needs the Debian package
 | `make ci` | the test command: lock, design rules, bench, mutants and coverage through `signoff`, the flow to global placement with its checks, `signoff run --early` on the placed database, placement, the floorplan and scan checks, and the scan flush and reset checks on the placed netlist, each of which must also fail on its bad inputs |
 | `make bench` | every bench run on the RTL through `signoff` |
 | `make -f flow/flow.mk place` | synthesis, floorplan, grid and placement in `build/rtx_base/` |
-| `make -f flow/flow.mk gds` | the same, then clock tree, routing and the GDS (about 70 minutes on 8 threads) |
+| `make -f flow/flow.mk gds` | the same, then clock tree, routing and the GDS (about 50 minutes on 8 threads) |
 | `make -f flow/flow.mk handoff` | GDS, netlists, abstract LEF, a Liberty timing model per corner, SPEF per corner and SDC in `build/rtx_base/handoff/` |
 | `make checks` | the project's own checks on the routed netlist and layout: scan flush, reset with four-state values, outline, utilization, pins and chains |
 | `make signoff` | `make checks`, their bad-input cases, then the full `signoff run signoff/rtx_base.toml --record` (about half an hour) |
