@@ -84,3 +84,8 @@ min = 100
 [[goal]]
 figure = "bench_max_nak_latency_cycles"
 max = 6
+
+[[goal]]
+figure = "die_area_um2"        # outline 1034.4 x 4137.6 um, set at RTL freeze for 51% utilization
+min = 4279933
+max = 4279934
