@@ -597,4 +597,8 @@ retransmit  a NAK in the register at a packet boundary    bench run ``priority``
             is granted in parallel with its rewind only   registered NAK went ahead of a flagged
             when no other QP's priority flag is set       QP (NAK latency 17 cycles, limit 6),
                                                           against the grant order above
+context     each connection field's clock gate opens in   sign-off setup at slow missed by
+            the cycle after the write, from a flop        0.175 ns on the gates' enables
+            beside the gate                               (launched at ``u_csr.reg_address``,
+                                                          gate clocked 0.83 ns earlier)
 ==========  ============================================  =====================================

@@ -95,17 +95,29 @@ module rtx_qp_context #(
   assign any_qp_enabled = qp_enable != '0;
 
   // CONNECTION FIELDS
-  // Each register has its own clock gate, opened by a write to it.
+  // Each register has its own clock gate, opened in the cycle after a write to it. The gate heads
+  // its own branch of the tree and is clocked well ahead of the bus registers, so its enable comes
+  // from a flop beside it. The bus holds address and data until the response, so the late capture
+  // sees the written value.
   for (genvar q = 0; q < NUM_QP; q++) begin : g_field
     logic [9:2] field_write;
+    logic [9:2] field_write_late;
     logic [9:2] field_clk;
 
     for (genvar field = 2; field <= 9; field++) begin : g_gate
       assign field_write[field] = write_accept & (index[2:0] == 3'(q)) & (offset == 4'(field));
 
+      always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+          field_write_late[field] <= 1'b0;
+        end else begin
+          field_write_late[field] <= field_write[field];
+        end
+      end
+
       rtx_clock_gate u_gate (
         .clk         (clk),
-        .enable      (field_write[field]),
+        .enable      (field_write_late[field]),
         .test_enable (scan_mode),
         .gated_clk   (field_clk[field])
       );
