@@ -632,6 +632,54 @@
   // ==========================================================================
   // REGISTERS AND THE AXI RESET
   // ==========================================================================
+  // Write one register with a read of another presented together, so that the
+  // read runs right behind the write. Address and data of the write go together.
+  task automatic write_with_read(input int write_address, input logic [31:0] data, input int read_address);
+    int          response;
+    bit          done;
+    longint      cycle;
+    logic [31:0] value;
+    int          read_response;
+    bit          read_done;
+    longint      address_cycle;
+    longint      response_cycle;
+    fork
+      axi_write(write_address, data, 4'hF, 0, response, done, cycle);
+      axi_read(read_address, value, read_response, read_done, address_cycle, response_cycle);
+    join
+    if (!done || !read_done) begin
+      fail($sformatf("write of 0x%03x with a read of 0x%03x not served", write_address, read_address));
+      return;
+    end
+    if (response != model.write_register(write_address, data, 4'hF, cycle))
+      fail($sformatf("write of 0x%03x with a read of 0x%03x: response %0d", write_address, read_address, response));
+    judge_read(read_address, value, read_response, address_cycle, response_cycle);
+  endtask
+
+  // Each connection field read back as early as the port allows: first with
+  // the read presented together with its write, then behind a write of another
+  // register that directly follows it at the port.
+  task automatic connection_readback(input int qp);
+    for (int offset = QP_DEST_IP; offset <= QP_INITIAL_PSN; offset += 4) begin
+      int          address;
+      int          behind;
+      logic [31:0] behind_data;
+      address = QP_BASE + QP_STRIDE * qp + offset;
+      case ((offset / 4 + qp) % 3)
+        0: behind = QP_BASE + QP_STRIDE * qp + (offset == QP_INITIAL_PSN ? QP_DEST_IP : offset + 4);
+        1: behind = QP_BASE + QP_STRIDE * ((qp + 1) % model.num_qp) + offset;
+        default: behind = REG_TIMER;
+      endcase
+      behind_data = behind == REG_TIMER ? timer_value(random_range(50, 200), 200, 5) : $urandom;
+
+      write_with_read(address, $urandom, address);
+
+      write_register(address, $urandom, 4'hF, 0);
+      write_with_read(behind, behind_data, address);
+      check_register(behind);
+    end
+  endtask
+
   task automatic test_csr();
     int          response;
     bit          done;
@@ -653,6 +701,11 @@
     for (int qp = 0; qp < model.num_qp; qp++)
       for (int offset = QP_DEST_IP; offset <= QP_INITIAL_PSN; offset += 4)
         write_register(QP_BASE + QP_STRIDE * qp + offset, $urandom);
+    check_everything();
+
+    // Connection fields read back at once, also behind another write.
+    for (int qp = 0; qp < model.num_qp; qp++)
+      connection_readback(qp);
     check_everything();
 
     // Unmapped offsets, absent QPs, read-only registers and partial strobes.
