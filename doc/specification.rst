@@ -601,4 +601,8 @@ context     each connection field's clock gate opens in   sign-off setup at slow
             the cycle after the write, from a flop        0.175 ns on the gates' enables
             beside the gate                               (launched at ``u_csr.reg_address``,
                                                           gate clocked 0.83 ns earlier)
+retransmit  a QP's priority flag clears at its grant, or  bench run ``priority`` failed: an ACK
+            at an ACK only when no replay is owed after   that left replays owed cleared the
+            it                                            flag, and the next QP in round-robin
+                                                          order went first
 ==========  ============================================  =====================================

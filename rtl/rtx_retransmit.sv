@@ -546,7 +546,7 @@ module rtx_retransmit #(
         end
         if (nak_here & nak_rewind & !priority_here) begin
           qp_priority_flag <= 1'b1;
-        end else if (grant_here | ack_here | exhaust | fatal_here) begin
+        end else if (grant_here | exhaust | fatal_here | (ack_here & (next_update == limit_after))) begin
           qp_priority_flag <= 1'b0;
         end
       end

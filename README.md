@@ -53,12 +53,6 @@ is not started.
 
 ## Known weaknesses
 
-* The RTL clears a QP's priority flag on any ACK that it takes, also when the
-  QP still owes replays after that ACK. The rules in *Fragment sender
-  specification* clear it only at the QP's grant or when it owes no replay.
-  The bench run `priority` fails on it: when the ACK is taken before the grant
-  cycle, the next QP in round-robin order goes ahead of the flagged QP. The RTL
-  was not changed for it, and the run is a row of `signoff/pending`.
 * No repair runs after detailed routing, so the misses of the routed layout
   stay. The antenna repair stops on congestion in its incremental global
   route (GRT-0232) before it places a diode.
