@@ -1,4 +1,4 @@
-# Pozzallo-RTX fragment sender, level rtx_base
+# Pozzallo-RTX fragment sender, levels rtx_base and rtx_final
 
 SHELL := /bin/bash
 .SHELLFLAGS := -eu -o pipefail -c
@@ -13,7 +13,7 @@ CELL_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp
 SRAM_MODELS := $(wildcard $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_*P_512x*_c2_bm_bist.v) \
                $(wildcard $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_*P_core_behavioral*.v)
 
-.PHONY: help lint bench mutants coverage checks checks-faults signoff ci
+.PHONY: help lint bench mutants coverage checks checks-faults check-pins check-pins-fault signoff ci
 
 help:
 	@echo "make lint       Verilator lint of the RTL"
@@ -49,18 +49,34 @@ coverage:
 # case that must fail.
 CHECK_STAGE ?= 6_final
 
-checks: build/rtx_base/$(CHECK_STAGE).v build/rtx_base/$(CHECK_STAGE).odb
-	NETLIST=build/rtx_base/$(CHECK_STAGE).v scripts/check_scan_flush.sh
-	NETLIST=build/rtx_base/$(CHECK_STAGE).v scripts/check_reset_x.sh
-	CHECK_ODB=build/rtx_base/$(CHECK_STAGE).odb openroad -no_init -no_splash -exit scripts/check_floorplan.tcl 2>&1 | grep -v ODB-0227
+checks: build/$(LEVEL)/$(CHECK_STAGE).v build/$(LEVEL)/$(CHECK_STAGE).odb
+	NETLIST=build/$(LEVEL)/$(CHECK_STAGE).v scripts/check_scan_flush.sh
+	NETLIST=build/$(LEVEL)/$(CHECK_STAGE).v scripts/check_reset_x.sh
+	CHECK_ODB=build/$(LEVEL)/$(CHECK_STAGE).odb openroad -no_init -no_splash -exit scripts/check_floorplan.tcl 2>&1 | grep -v ODB-0227
 
-checks-faults: build/rtx_base/$(CHECK_STAGE).v
-	NETLIST=build/rtx_base/$(CHECK_STAGE).v scripts/check_scan_flush.sh --fault
-	NETLIST=build/rtx_base/$(CHECK_STAGE).v scripts/check_reset_x.sh --fault
+checks-faults: build/$(LEVEL)/$(CHECK_STAGE).v
+	NETLIST=build/$(LEVEL)/$(CHECK_STAGE).v scripts/check_scan_flush.sh --fault
+	NETLIST=build/$(LEVEL)/$(CHECK_STAGE).v scripts/check_reset_x.sh --fault
+
+# PIN COMPARISON
+# The final's routed layout against the base's: outline, and every pin's name, layer, edge, position
+# and size. The bad input moves one pin of the final by one track.
+PIN_REFERENCE = build/rtx_base/6_final.odb
+PIN_CANDIDATE = build/rtx_final/6_final.odb
+
+check-pins: $(PIN_REFERENCE) $(PIN_CANDIDATE)
+	REFERENCE_ODB=$(PIN_REFERENCE) CANDIDATE_ODB=$(PIN_CANDIDATE) openroad -no_init -no_splash -exit scripts/compare_pins.tcl 2>&1 | grep -v ODB-0227
+
+check-pins-fault: $(PIN_REFERENCE) $(PIN_CANDIDATE)
+	@if MOVE_PIN='pkt_data[5]' REFERENCE_ODB=$(PIN_REFERENCE) CANDIDATE_ODB=$(PIN_CANDIDATE) \
+	    openroad -no_init -no_splash -exit scripts/compare_pins.tcl > build/check_pins_fault.log 2>&1; then \
+	  echo "compare_pins passed with pkt_data[5] moved by one track"; exit 1; \
+	fi
+	@grep '^FAIL pin pkt_data\[5\]' build/check_pins_fault.log || { echo "compare_pins failed without naming pkt_data[5]"; tail -5 build/check_pins_fault.log; exit 1; }
 
 # The full run needs the routed database and GDS that signoff/$(LEVEL).toml names.
-signoff: checks checks-faults
-	signoff run $(CONFIG) -j $(THREADS) --record --out build/signoff/full
+signoff: checks checks-faults check-floorplan-fault build/$(LEVEL)/6_final.gds
+	signoff run $(CONFIG) -j $(THREADS) --record --out build/signoff/$(LEVEL)
 
 -include flow/flow.mk
 -include model/model.mk

@@ -1,9 +1,14 @@
 export DESIGN_NAME = rtx_sender
-export DESIGN_NICKNAME = rtx_base
+export DESIGN_NICKNAME = $(LEVEL)
 export PLATFORM = ihp-sg13g2
 
-RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
+# The final takes the pacer through its own design file and the define that sets PACING.
+DESIGN_FILE = $(if $(filter rtx_final,$(LEVEL)),designs/rtx_final.json,design.json)
+RTL_FILES ?= $(shell python3 -c "import json, sys; print(' '.join(json.load(open(sys.argv[1]))['files']))" $(DESIGN_FILE))
 export VERILOG_FILES = $(RTL_FILES)
+ifeq ($(LEVEL),rtx_final)
+  export VERILOG_DEFINES = -D RTX_PACING
+endif
 export SDC_FILE = constraints/rtx_func.sdc
 
 # SYNTHESIS

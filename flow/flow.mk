@@ -1,5 +1,6 @@
 FLOW_HOME ?= /opt/orfs/flow
-BUILD_DIR ?= build/rtx_base
+LEVEL ?= rtx_base
+BUILD_DIR ?= build/$(LEVEL)
 NUM_CORES = 8
 OPENROAD_EXE ?= openroad
 YOSYS_EXE ?= yosys
@@ -8,7 +9,7 @@ include flow/config.mk
 PLATFORM_DIR = $(FLOW_HOME)/platforms/$(PLATFORM)
 include $(PLATFORM_DIR)/config.mk
 
-export BUILD_DIR NUM_CORES PLATFORM_DIR
+export LEVEL BUILD_DIR NUM_CORES PLATFORM_DIR
 
 ifeq ($(strip $(RTL_FILES)),)
   $(error RTL_FILES names no file)
@@ -20,7 +21,7 @@ ORFS_OUT = $(PLATFORM)/$(DESIGN_NICKNAME)/base
 
 .DELETE_ON_ERROR:
 .SECONDARY:
-.PHONY: synth floorplan pdn place cts grt route gds handoff netlist-place netlist-final ci-place check-floorplan check-floorplan-fault openroad FORCE
+.PHONY: synth floorplan pdn place cts grt route eco gds handoff netlist-place netlist-final ci-place check-floorplan check-floorplan-fault openroad FORCE
 
 synth: $(BUILD_DIR)/1_synth.v
 floorplan: $(BUILD_DIR)/2_floorplan.odb
@@ -28,6 +29,7 @@ pdn: $(BUILD_DIR)/3_pdn.odb
 place: $(BUILD_DIR)/reports/4_place_func.txt $(BUILD_DIR)/reports/4_place_shift.txt $(BUILD_DIR)/4_place.png
 cts: $(BUILD_DIR)/5_cts.odb
 grt: $(BUILD_DIR)/6_1_grt.odb $(BUILD_DIR)/6_1_congestion.png
+eco: $(BUILD_DIR)/6_final.odb
 route: $(BUILD_DIR)/reports/6_final_func.txt $(BUILD_DIR)/reports/6_final_shift.txt $(BUILD_DIR)/6_final.png
 gds: $(BUILD_DIR)/6_final.gds
 
@@ -55,7 +57,7 @@ endef
 
 # SYNTHESIS
 $(BUILD_DIR)/hash/synth: FORCE
-	$(call input_hash,$(RTL_FILES) $(FUNC_SDC))
+	$(call input_hash,$(RTL_FILES) $(DESIGN_FILE) $(FUNC_SDC))
 
 $(BUILD_DIR)/1_synth.v: $(BUILD_DIR)/hash/synth
 	rm -rf $(BUILD_DIR)/orfs
@@ -132,8 +134,34 @@ $(BUILD_DIR)/6_1_congestion.png: $(BUILD_DIR)/hash/congestion
 $(BUILD_DIR)/hash/route: FORCE | $(BUILD_DIR)/6_1_grt.odb
 	$(call input_hash,$(BUILD_DIR)/6_1_grt.odb flow/route.tcl)
 
-$(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/hash/route
-	$(call run_stage,flow/route.tcl,6_final)
+$(BUILD_DIR)/6_2_route.odb: $(BUILD_DIR)/hash/route
+	$(call run_stage,flow/route.tcl,6_2_route)
+
+# ECO
+# Rounds of repair on the routed block's extracted parasitics, each routing only the nets that it
+# touched, until a round's check is clean or the last round has run. Each check and each repair runs
+# in a session of its own.
+ECO_ROUNDS = 3
+eco_session = start=$$(date +%s); \
+	  ECO_ROUND=$$round $(OPENROAD) $(1) > $(BUILD_DIR)/logs/$(2).log 2>&1 || { grep -v ODB-0227 $(BUILD_DIR)/logs/$(2).log | tail -40; exit 1; }; \
+	  echo "$(2) $$(( $$(date +%s) - start )) s" | tee -a $(BUILD_DIR)/logs/times.txt
+
+$(BUILD_DIR)/hash/eco: FORCE | $(BUILD_DIR)/6_2_route.odb
+	$(call input_hash,$(BUILD_DIR)/6_2_route.odb flow/eco.tcl flow/eco_check.tcl flow/eco_common.tcl flow/clock_balance.tcl $(FUNC_SDC))
+
+$(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/hash/eco
+	rm -rf $(BUILD_DIR)/eco $(BUILD_DIR)/reports/6_3_eco.txt
+	mkdir -p $(BUILD_DIR)/eco
+	cp $(BUILD_DIR)/6_2_route.odb $(BUILD_DIR)/eco/round_0.odb
+	@for round in $$(seq 0 $(ECO_ROUNDS)); do \
+	  $(call eco_session,flow/eco_check.tcl,6_3_eco_check_$$round); \
+	  if [ -f $(BUILD_DIR)/eco/round_$$round.clean ] || [ $$round -eq $(ECO_ROUNDS) ]; then \
+	    cp $(BUILD_DIR)/eco/round_$$round.odb $@; break; \
+	  fi; \
+	  $(call eco_session,flow/eco.tcl,6_3_eco_$$round); \
+	done
+	cat $(BUILD_DIR)/reports/6_3_eco.txt
+	echo 'read_db $@; write_def $(BUILD_DIR)/6_final.def' | $(OPENROAD_EXE) -no_init -no_splash -exit > $(BUILD_DIR)/logs/6_final_def.log 2>&1
 
 $(BUILD_DIR)/hash/final_report_%: FORCE | $(BUILD_DIR)/6_final.odb
 	$(call input_hash,$(BUILD_DIR)/6_final.odb flow/report.tcl $(MODE_SDC))

@@ -26,39 +26,10 @@ set route_options [list -output_drc $build_dir/reports/6_2_route_drc.rpt -droute
 detailed_route {*}$route_options
 
 # The routed database is written before anything extracts parasitics, which drops the router's
-# minimum-area patches (13,786 Metal2 to Metal4 misses when it was written after). Its timing is
-# reported by flow/report.tcl. No timing repair follows here: the router crashed in pin access
-# (signal 11 in FlexPA) when it routed the nets that a repair in this session had touched, whether
-# the repair ran on global-route parasitics or on placement estimates, so the routed misses are
-# left to an ECO stage.
+# minimum-area patches (13,786 Metal2 to Metal4 misses when it was written after). Timing and
+# antenna repair follow in flow/eco.tcl, which reads this database in a session of its own.
 if {![design_is_routed]} {
   error "nets are left unrouted"
 }
 global_connect
-write_db $build_dir/6_final.odb
-write_def $build_dir/6_final.def
-
-# ANTENNAS
-# The fill makes way for the diodes, and each round reroutes only the nets that got one. The repair's
-# incremental global route can stop on congestion (GRT-0232); the routed database written above
-# then stands, with its antenna violations reported.
-set antenna_rounds {
-  for {set round 0} {$round < 4 && [check_antennas]} {incr round} {
-    remove_fillers
-    repair_antennas sg13g2_antennanp -iterations 3 -ratio_margin 10
-    filler_placement $fill_cells
-    detailed_route {*}$route_options
-  }
-}
-if {[catch $antenna_rounds message]} {
-  puts "antenna repair stopped: $message"
-  exit
-}
-check_antennas -report_file $build_dir/reports/6_2_antennas.rpt
-if {![design_is_routed]} {
-  error "nets are left unrouted"
-}
-
-global_connect
-write_db $build_dir/6_final.odb
-write_def $build_dir/6_final.def
+write_db $build_dir/6_2_route.odb

@@ -1,0 +1,166 @@
+source flow/common.tcl
+source flow/settings.tcl
+source flow/clock_balance.tcl
+source flow/eco_common.tcl
+set round $::env(ECO_ROUND)
+read_db $build_dir/eco/round_$round.odb
+set ::clock_tree_built 1
+source flow/rc.tcl
+set_dont_use $::env(DONT_USE_CELLS)
+set block [ord::get_db_block]
+read_corner_spefs $build_dir/eco/round_$round.spef
+
+# The router leaves its pin access points in the database. With them, the global router saw the
+# routed block as congested (FastRoute stopped on GRT-0232, CUGR overflowed by 1,327 on a placement
+# that routes clean without them), and a repair trial that kept them stood at 538,273 router
+# violations. The router computes them again where it needs them.
+proc clear_access_points {} {
+  set block [ord::get_db_block]
+  foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] { $iterm clearPrefAccessPoints }
+  }
+  foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+      foreach mterm [$master getMTerms] {
+        foreach mpin [$mterm getMPins] { $mpin clearPinAccess 0 }
+      }
+    }
+  }
+  foreach bterm [$block getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      foreach point [$bpin getAccessPoints] { odb::dbAccessPoint_destroy $point }
+    }
+  }
+}
+
+# Pins and positions of each net, to find the nets that a round touches.
+proc net_signatures {} {
+  set signatures {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} continue
+    set pins {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    }
+    dict set signatures [$net getName] [lsort $pins]
+  }
+  return $signatures
+}
+
+# A register clock pin over the target hangs on a tree net far from it (the worst, 0.22 ns at slow
+# in the freeze layout, sat 430 um from its driver on a net above the leaves). It moves to the
+# nearest leaf net of the same tree with room, since leaf arrivals lie within the leaf tolerance.
+proc move_clock_pins {target} {
+  lassign [clock_pin_slews $target] worst over
+  foreach pin $over {
+    set net [sta::sta_to_db_net [$pin net]]
+    if {![regexp {_clk_[a-z]+(_regs)?$} [$net getName] suffix]} continue
+    set sink [sta::sta_to_db_pin $pin]
+    lassign [[$sink getInst] getLocation] sink_x sink_y
+    set best ""
+    set best_length 1e18
+    foreach candidate [[ord::get_db_block] getNets] {
+      if {![string match clknet_leaf_*$suffix [$candidate getName]] || $candidate eq $net} continue
+      if {[llength [balance_loads $candidate]] >= 8} continue
+      lassign [[[balance_driver $candidate] getInst] getLocation] x y
+      set length [expr {abs($x - $sink_x) + abs($y - $sink_y)}]
+      if {$length < $best_length} {
+        set best_length $length
+        set best $candidate
+      }
+    }
+    if {$best eq ""} continue
+    puts "eco: clock pin [get_full_name $pin] moves to [$best getName]"
+    $sink disconnect
+    $sink connect $best
+  }
+}
+
+proc add_diodes {pins round} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster sg13g2_antennanp]
+  set count 0
+  foreach pin_name $pins {
+    regexp {^(.*)/([^/]+)$} $pin_name -> inst_name term_name
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} { error "antenna report names $pin_name, which is not in the block" }
+    set iterm [$inst findITerm $term_name]
+    set diode [odb::dbInst_create $block $master eco_diode_${round}_$count]
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} { error "$pin_name has no shape to place a diode at" }
+    $diode setLocation $x $y
+    $diode setPlacementStatus PLACED
+    [$diode findITerm A] connect [$iterm getNet]
+    incr count
+  }
+  return $count
+}
+
+# REPAIR
+# Only new and resized cells may move, and only the nets whose pins change are routed again, so the
+# rest keeps the wires whose parasitics the repair read.
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+foreach {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+clear_access_points
+remove_fillers
+set kept {}
+foreach inst [$block getInsts] {
+  dict set kept [$inst getName] [list [[$inst getMaster] getName] [$inst getPlacementStatus]]
+}
+set before [net_signatures]
+global_route -start_incremental
+
+set eco_setup_margin 0.05
+set eco_hold_margin 0.05
+move_clock_pins $clock_slew_target
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+repair_timing -setup -setup_margin $eco_setup_margin -skip_last_gasp
+repair_timing -hold -hold_margin $eco_hold_margin
+repair_timing -setup -setup_margin $eco_setup_margin -skip_last_gasp -skip_buffering
+
+# ANTENNA DIODES
+# repair_antennas reroutes through FastRoute's incremental route, which stopped on congestion here
+# (GRT-0232). A diode is placed at each pin over the ratio in this round's check instead, and its net
+# is routed again below with the others.
+puts "eco: round $round, [add_diodes [antenna_pins $build_dir/eco/antennas_$round.rpt] $round] antenna diodes"
+
+# LEGALISATION
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $kept $name]} continue
+  lassign [dict get $kept $name] master status
+  if {$master eq [[$inst getMaster] getName] && $status eq "PLACED"} { $inst setPlacementStatus LOCKED }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
+}
+check_placement -verbose
+
+# ROUTE OF THE TOUCHED NETS
+set touched 0
+dict for {name pins} [net_signatures] {
+  if {[dict exists $before $name] && [dict get $before $name] eq $pins} continue
+  set net [$block findNet $name]
+  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  incr touched
+}
+puts "eco: round $round, $touched nets routed again"
+global_route -end_incremental
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] ne "NULL" || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+  if {![llength [$net getGuides]]} { error "net [$net getName] has neither wires nor guides" }
+}
+detailed_route -output_drc $build_dir/reports/6_3_eco_drc_$round.rpt -droute_end_iter 64 -verbose 1
+if {![design_is_routed]} {
+  error "nets are left unrouted"
+}
+
+# FILL
+filler_placement $fill_cells
+check_placement -verbose
+global_connect
+write_db $build_dir/eco/round_[expr {$round + 1}].odb
