@@ -58,7 +58,9 @@ is not started.
   specification* clear it only at the QP's grant or when it owes no replay.
   The bench run `priority` fails on it: when the ACK is taken before the grant
   cycle, the next QP in round-robin order goes ahead of the flagged QP. The RTL
-  was not changed for it, and the run is a row of `signoff/pending`.
+  was not changed for it, and the run is a row of `signoff/pending`. While the
+  run fails, the sign-off's coverage and mutation checks stop with an error,
+  because both need every run to pass on the unchanged RTL.
 * No repair runs after detailed routing, so the misses of the routed layout
   stay. The antenna repair stops on congestion in its incremental global
   route (GRT-0232) before it places a diode.
