@@ -542,12 +542,13 @@
     wait_idle();
   endtask
 
-  // A QP flagged mid-packet takes an ACK that leaves replays owed. The ACK is
-  // sampled shift cycles off the edge that leaves it in the ACK register at the
-  // grant edge ending the packet, or well inside the packet. The QP after the
-  // packet's QP in round-robin order has a fresh packet ready, and the flagged
-  // QP sits just below the pointer, so only its flag puts it first.
-  task automatic acked_flag_round(input int acked_qp, input int shift, output bit hit);
+  // A QP flagged mid-packet takes an ACK of its first one or two PSNs, which
+  // leaves replays owed. The ACK is sampled shift cycles off the edge that
+  // leaves it in the ACK register at the grant edge ending the packet, or well
+  // inside the packet. The QP after the packet's QP in round-robin order has a
+  // fresh packet ready, and the flagged QP sits just below the pointer, so only
+  // its flag puts it first.
+  task automatic acked_flag_round(input int acked_qp, input int shift, input int acked, output bit hit);
     int          packet_qp;
     int          fresh_qp;
     logic [23:0] oldest;
@@ -563,7 +564,7 @@
     packet_qp = (acked_qp + 1) % model.num_qp;
     fresh_qp = (acked_qp + 2) % model.num_qp;
 
-    // three owed PSNs, then a long packet that moves the pointer
+    // three outstanding PSNs, then a long packet that moves the pointer
     make_ring_room(packet_qp, 1024);
     make_ring_room(fresh_qp, 256);
     make_ring_room(acked_qp, 192);
@@ -584,15 +585,15 @@
       return;
     end
 
-    // NAK of the oldest PSN, then an ACK of that PSN; a word due at cycle E is sampled at E + 1
+    // NAK of the oldest PSN, then the ACK; a word due at cycle E is sampled at E + 1
     nak_sample = last_word - random_range(70, 90);
     ack_sample = last_word - GRANT_LEAD + shift;
     send_nak(acked_qp, oldest, 0, int'(nak_sample - core_cycle - 1));
-    send_ack(acked_qp, oldest, 31, int'(ack_sample - core_cycle - 1));
+    send_ack(acked_qp, oldest + 24'(acked - 1), 31, int'(ack_sample - core_cycle - 1));
     wait_idle();
 
-    // An ACK taken before the grant cycle has moved N past the acknowledged PSN.
-    expected_psn_first = ack_sample + 1 < last_word - 3 ? oldest + 24'd1 : oldest;
+    // An ACK taken before the grant cycle has moved N past the acknowledged PSNs.
+    expected_psn_first = ack_sample + 1 < last_word - 3 ? oldest + 24'(acked) : oldest;
     packet_index = -1;
     for (int index = first_index; index < log_first.size(); index++)
       if (packet_index < 0 && log_qp[index] == packet_qp)
@@ -604,8 +605,9 @@
     end else begin
       hit = ack_sample + GRANT_LEAD + 1 == log_first[next_index];
       note = hit ? ", in the register at the grant edge" : "";
-      $display("Acked flag after QP %0d packet ending at %0d: QP %0d NAK of PSN %06x sampled at %0d, ACK at %0d (shift %0d)%s",
-               packet_qp, log_last[packet_index], acked_qp, oldest, nak_sample, ack_sample, shift, note);
+      $display("Acked flag after QP %0d packet ending at %0d: QP %0d NAK of PSN %06x sampled at %0d, ACK of PSN %06x at %0d (shift %0d)%s",
+               packet_qp, log_last[packet_index], acked_qp, oldest, nak_sample, oldest + 24'(acked - 1), ack_sample, shift,
+               note);
       $display("Acked flag next packet: QP %0d PSN %06x at %0d", log_qp[next_index], log_psn[next_index],
                log_first[next_index]);
       if (log_first[next_index] != log_last[packet_index] + 1)
@@ -698,15 +700,15 @@
                          held_hits[0], held_hits[1]));
       end
 
-    // flag held over an ACK that leaves replays owed
+    // flag held over an ACK that leaves replays owed, one or two PSNs acknowledged
     for (int acked_qp = 0; acked_qp < model.num_qp; acked_qp++) begin
       int acked_hits;
       acked_hits = 0;
       for (int shift = -3; shift <= 3; shift++) begin
-        acked_flag_round(acked_qp, shift, hit);
+        acked_flag_round(acked_qp, shift, 1 + (shift + acked_qp + 3) % 2, hit);
         acked_hits += hit;
       end
-      acked_flag_round(acked_qp, -random_range(20, 40), hit);
+      acked_flag_round(acked_qp, -random_range(20, 40), random_range(1, 2), hit);
       if (acked_hits == 0)
         fail($sformatf("no ACK of QP %0d in the register at the grant edge", acked_qp));
     end
