@@ -46,3 +46,38 @@ waits behind another flagged QP, with the word swept from 3 cycles before to 3
 cycles after the grant edge (commit ba01c2b). A copy of the RTL with the mutant
 patched in fails that run, with the replay order error and a NAK latency of 41.
 
+
+From commit b0ae130 the ``priority`` run fails on the RTL, because the RTL
+clears a priority flag on every ACK it takes (*Pozzallo-RTX fragment sender*,
+Known weaknesses). The mutation check then stops with an error before the
+draw, since every run must pass with no mutant on, and the coverage check
+stops the same way. To see what the rest of the bench catches, we ran both
+checks on a copy of commit 0409251 whose ``priority`` run leaves out the new
+rounds with the ACK that leaves replays owed. The RTL of the copy is
+unchanged. These figures belong to the copy, not to a commit:
+
+=====================  =====================================================
+check                  result on the copy
+=====================  =====================================================
+mutants, all modules   29 of 30 caught (96.7%), 1 more proved equivalent
+mutants, control       18 of 20 caught (90%), 2 more proved equivalent
+coverage               99.8% of lines (1,116 of 1,118), 99.1% of branches
+                       (524 of 529)
+=====================  =====================================================
+
+The three survivors of the table above came back, and we wrote no test for
+them, because our reading of the RTL finds none that a legal input reaches:
+
+* ``skip_flight`` sees no skip pop while the core is in reset, so it shifts to
+  zero within three of the 24 cycles that the shortest allowed reset lasts.
+* With no ACK word, grant point or tick, every state register of QP 3 loads
+  its own value, so clocking them in every cycle changes nothing.
+* The header reads the latched fields in the seven cycles after the grant. A
+  field of the granted QP can change only after the write that disables the
+  QP, and at the AXI port's fastest pace the next write lands at least ten core
+  cycles later.
+
+This is reasoning, not a proof. A copy of the same commit with the flag kept
+until the grant or until no replay is owed passes all twelve runs, and its
+coverage reaches 99.8% of lines and 99.2% of branches: the new rounds also
+reach the merged next of a replay grant met by an ACK beyond the replayed PSN.
