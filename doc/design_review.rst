@@ -204,6 +204,10 @@ Second reading
      - Bench runs ``csr`` (AXI reset swept over a write, the register ends
        old or new) and ``reset_ingress``. No run shows a torn capture itself,
        and the sign-off crossing check does not judge reset-domain crossings.
+       It would take a gate-level simulation with the routed delays (SDF) that
+       asserts each reset port inside the capture window of the kept
+       registers, or a reset-domain crossing check of the netlist. Neither has
+       been written.
      - open
    * - 16
      - With no idle cycle between packets, the next packet is granted before
