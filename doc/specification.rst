@@ -602,7 +602,7 @@ context     each connection field's clock gate opens in   sign-off setup at slow
             beside the gate                               (launched at ``u_csr.reg_address``,
                                                           gate clocked 0.83 ns earlier)
 retransmit  a QP's priority flag clears at its grant, or  bench run ``priority`` failed: an ACK
-            at an ACK only when no replay is owed after   that left replays owed cleared the
-            it                                            flag, and the next QP in round-robin
+            in the cycle after it owes no replay, and no  that left replays owed cleared the
+            longer at every ACK                           flag, and the next QP in round-robin
                                                           order went first
 ==========  ============================================  =====================================

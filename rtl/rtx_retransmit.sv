@@ -546,7 +546,7 @@ module rtx_retransmit #(
         end
         if (nak_here & nak_rewind & !priority_here) begin
           qp_priority_flag <= 1'b1;
-        end else if (grant_here | exhaust | fatal_here | (ack_here & (next_update == limit_after))) begin
+        end else if (grant_here | exhaust | fatal_here | (owed[q] == 3'd0)) begin
           qp_priority_flag <= 1'b0;
         end
       end
