@@ -403,7 +403,7 @@ Offset  Name              Type  Reset  Fields
 0x28    PSN_OLDEST        RO    0      [23:0] O
 0x2C    PSN_NEXT          RO    0      [23:0] N
 0x30    PSN_LIMIT         RO    0      [23:0] L
-0x34    CREDIT_LIMIT      RO    0      [23:0] C, [31] unlimited
+0x34    CREDIT_LIMIT      RO    0      [23:0] C, [31] unlimited, one cycle behind
 0x38    RING_OFFSET       RO    0      ring offset of the next fresh packet
 ======  ================  ====  =====  ==============================================
 

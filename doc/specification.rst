@@ -604,5 +604,11 @@ context     each connection field's clock gate opens in   sign-off setup at slow
 retransmit  a QP's priority flag clears at its grant, or  bench run ``priority`` failed: an ACK
             in the cycle after it owes no replay, and no  that left replays owed cleared the
             longer at every ACK                           flag, and the next QP in round-robin
-                                                          order went first
+                                                          order went first; a first form that
+                                                          cleared it at the ACK missed setup by
+                                                          3.88 ns in the routed rebuild
+context     CREDIT_LIMIT is read from a register per QP   the rebuild missed setup at slow by
+            that sums the send limit and the credit       1.93 ns at placement (1.08 ns after
+            distance, one cycle behind them               the tree) from the register address
+                                                          through the adder to the read data
 ==========  ============================================  =====================================

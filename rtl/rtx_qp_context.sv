@@ -205,13 +205,29 @@ module rtx_qp_context #(
     assign initial_psn[q] = field_initial_psn;
   end
 
+  // CREDIT LIMIT VIEW
+  // The credit limit of each QP is summed into a register, so that the adder is off the path from
+  // the register address to the read data. A read sees the limit one cycle late.
+  logic [NUM_QP-1:0][23:0] credit_limit;
+  logic [NUM_QP-1:0]       credit_limit_unlimited;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      credit_limit <= '0;
+      credit_limit_unlimited <= '0;
+    end else begin
+      for (int q = 0; q < NUM_QP; q++) begin
+        credit_limit[q] <= psn_limit[q] + {{7{credit_distance[q][16]}}, credit_distance[q]};
+      end
+      credit_limit_unlimited <= credit_unlimited;
+    end
+  end
+
   // READ
   logic [2:0]  read_index;
-  logic [23:0] read_credit;
   logic [31:0] read_value;
 
   assign read_index = index[2:0];
-  assign read_credit = psn_limit[read_index] + {{7{credit_distance[read_index][16]}}, credit_distance[read_index]};
 
   always_comb begin
     case (offset)
@@ -228,7 +244,7 @@ module rtx_qp_context #(
       PSN_OLDEST:      read_value = {8'd0, psn_oldest[read_index]};
       PSN_NEXT:        read_value = {8'd0, psn_next[read_index]};
       PSN_LIMIT:       read_value = {8'd0, psn_limit[read_index]};
-      CREDIT_LIMIT:    read_value = {credit_unlimited[read_index], 7'd0, read_credit};
+      CREDIT_LIMIT:    read_value = {credit_limit_unlimited[read_index], 7'd0, credit_limit[read_index]};
       RING_OFFSET:     read_value = {ring_offset_words[read_index], 3'b000};
       default:         read_value = '0;
     endcase
