@@ -222,6 +222,78 @@
     wait_packets(qp, count);
   endtask
 
+  // A disabled QP keeps an open window of two PSNs, and one ACK or NAK at its
+  // oldest PSN reaches the port offset cycles after the write that enables it
+  // again. Wherever the word falls against the enable it meets either the
+  // disabled QP or the fresh state, so it is ignored and counted.
+  task automatic enable_under_word(input int qp, input bit nak, input int offset, output int write_cycles);
+    int          base;
+    logic [23:0] oldest;
+    logic [23:0] initial_psn;
+    logic [31:0] acks_before;
+    logic [31:0] naks_before;
+    logic [31:0] acks_after;
+    logic [31:0] naks_after;
+    logic [31:0] value;
+    int          logged;
+    longint      start;
+    base = QP_BASE + QP_STRIDE * qp;
+
+    // open window, then disable
+    fill_window(qp, 2, 64);
+    wait_idle(20);
+    oldest = model.limit_seen[qp] - 24'd2;
+    disable_qp(qp);
+    initial_psn = oldest + 24'h400000 + 24'($urandom % 4096);
+    write_register(base + QP_INITIAL_PSN, {8'($urandom), initial_psn});
+    read_value(REG_ACKS_IGNORED, acks_before);
+    read_value(REG_NAKS_IGNORED, naks_before);
+
+    // enable with the word on its way
+    logged = log_first.size();
+    if (nak)
+      send_nak(qp, oldest, 0, offset);
+    else
+      send_ack(qp, oldest, 31, offset);
+    start = core_cycle;
+    write_register(base + QP_CONTROL, 32'h1, 4'hF, 0);
+    write_cycles = int'(core_cycle - start);
+    responder_enable(qp);
+    wait_idle(30);
+
+    // counted, no effect
+    read_value(REG_ACKS_IGNORED, acks_after);
+    read_value(REG_NAKS_IGNORED, naks_after);
+    if (acks_after[15:0] != acks_before[15:0] + 16'(!nak) || naks_after[15:0] != naks_before[15:0] + 16'(nak))
+      fail($sformatf("%s for QP %0d at PSN 0x%06x, %0d cycles into the enable: ACKS_IGNORED %0d to %0d, %s",
+                     nak ? "NAK" : "ACK", qp, oldest, offset, acks_before[15:0], acks_after[15:0],
+                     $sformatf("NAKS_IGNORED %0d to %0d", naks_before[15:0], naks_after[15:0])));
+    for (int register_offset = QP_PSN_OLDEST; register_offset <= QP_PSN_LIMIT; register_offset += 4) begin
+      read_value(base + register_offset, value);
+      if (value != {8'h00, initial_psn})
+        fail($sformatf("QP %0d register 0x%02x reads 0x%08x after the enable under a %s at offset %0d, %s", qp,
+                       register_offset, value, nak ? "NAK" : "ACK", offset,
+                       $sformatf("INITIAL_PSN 0x%06x", initial_psn)));
+    end
+    check_register(base + QP_STATUS);
+    check_register(base + QP_CREDIT_LIMIT);
+    for (int index = logged; index < log_first.size(); index++)
+      if (log_qp[index] == qp)
+        fail($sformatf("QP %0d sent PSN 0x%06x after the enable under a %s at offset %0d, before any fragment",
+                       qp, log_psn[index], nak ? "NAK" : "ACK", offset));
+
+    // first PSN after the enable
+    logged = log_first.size();
+    void'(queue_fragment(qp, 64, KIND_NORMAL));
+    wait_packets(qp, 1);
+    for (int index = logged; index < log_first.size(); index++)
+      if (log_qp[index] == qp && log_psn[index] != initial_psn)
+        fail($sformatf("QP %0d sent PSN 0x%06x first after the enable, INITIAL_PSN 0x%06x", qp, log_psn[index],
+                       initial_psn));
+    send_ack(qp, initial_psn, 31);
+    wait_idle(20);
+  endtask
+
   task automatic test_nak();
     longint last_word;
     logic [23:0] oldest;
@@ -484,6 +556,21 @@
     extra_pulses = 3;
     wait_core(20);
     check_register(REG_LINK_CREDIT);
+
+    // Enable under an ACK or NAK for the old window. The bench cannot see the
+    // core cycle of the enable, so the word is swept past the longest write.
+    begin
+      int write_cycles;
+      int longest;
+      longest = 0;
+      for (int offset = 0; offset <= longest + 1; offset++)
+        for (int nak = 0; nak < 2; nak++) begin
+          enable_under_word(1, nak[0], offset, write_cycles);
+          if (write_cycles > longest)
+            longest = write_cycles;
+        end
+      $display("enable under a word: offsets 0 to %0d, longest enable write %0d cycles", longest + 1, longest);
+    end
     finish_traffic();
   endtask
 
