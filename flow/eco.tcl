@@ -97,13 +97,42 @@ proc add_diodes {pins round} {
   return $count
 }
 
+# The slew and capacitance misses left after routing are on long nets from small drivers (band-to-spine
+# nets from sg13g2_sdfrbpq_1 capture flops). Each driver is sized up one step in its family, which
+# needs no new net.
+proc upsize_electrical {} {
+  set block [ord::get_db_block]
+  sta::redirect_string_begin
+  report_check_types -max_slew -max_capacitance -violators
+  set text [sta::redirect_string_end]
+  set drivers {}
+  foreach line [split $text \n] {
+    if {![regexp {^(\S+)/(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> inst_name term_name]} continue
+    set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]]
+    if {$inst eq "NULL"} { error "no instance $inst_name in the block" }
+    set net [[$inst findITerm $term_name] getNet]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { dict set drivers [$iterm getInst] 1 }
+    }
+  }
+  set sized 0
+  foreach inst [dict keys $drivers] {
+    if {![regexp {^(.*_)(\d+)$} [[$inst getMaster] getName] -> family strength]} continue
+    foreach step {2 4 8 16} {
+      set master [[ord::get_db] findMaster $family[expr {$strength * $step}]]
+      if {$master ne "NULL"} {
+        $inst swapMaster $master
+        incr sized
+        break
+      }
+    }
+  }
+  return $sized
+}
+
 # REPAIR
 # Only new and resized cells may move, and only the nets whose pins change are routed again, so the
 # rest keeps the wires whose parasitics the repair read.
-set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
-foreach {layer adjustment} $layer_adjustments {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
 clear_access_points
 remove_fillers
 set kept {}
@@ -111,15 +140,33 @@ foreach inst [$block getInsts] {
   dict set kept [$inst getName] [list [[$inst getMaster] getName] [$inst getPlacementStatus]]
 }
 set before [net_signatures]
+set guides {}
+foreach net [$block getNets] {
+  set saved {}
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    lappend saved [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$guide isCongested]]
+  }
+  dict set guides [$net getName] $saved
+}
+set pin_net {}
+dict for {name pins} $before {
+  foreach pin $pins { dict set pin_net [lindex $pin 0]/[lindex $pin 1] $name }
+}
+
+# The resizer's edits call the global router, which crashes (signal 11 in addDirtyNet) unless its
+# incremental mode is open. The mode is opened and never closed, since no global route follows.
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 global_route -start_incremental
 
 set eco_setup_margin 0.05
 set eco_hold_margin 0.05
 move_clock_pins $clock_slew_target
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin
-repair_timing -setup -setup_margin $eco_setup_margin -skip_last_gasp
+for {set pass 0} {$pass < 3} {incr pass} {
+  puts "eco: round $round, electrical pass $pass, [upsize_electrical] drivers sized up"
+}
+repair_timing -setup -setup_margin $eco_setup_margin -skip_last_gasp -skip_buffering -skip_gate_cloning -skip_buffer_removal
 repair_timing -hold -hold_margin $eco_hold_margin
-repair_timing -setup -setup_margin $eco_setup_margin -skip_last_gasp -skip_buffering
 
 # ANTENNA DIODES
 # repair_antennas reroutes through FastRoute's incremental route, which stopped on congestion here
@@ -141,18 +188,36 @@ foreach inst [$block getInsts] {
 check_placement -verbose
 
 # ROUTE OF THE TOUCHED NETS
-set touched 0
+set rerouted {}
 dict for {name pins} [net_signatures] {
   if {[dict exists $before $name] && [dict get $before $name] eq $pins} continue
   set net [$block findNet $name]
   if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-  incr touched
+  lappend rerouted $name
 }
-puts "eco: round $round, $touched nets routed again"
-global_route -end_incremental
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getWire] ne "NULL" || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
-  if {![llength [$net getGuides]]} { error "net [$net getName] has neither wires nor guides" }
+puts "eco: round $round, [llength $rerouted] nets routed again"
+
+# Global routing is not run again. FastRoute reads the routed block as congested where CUGR routed it
+# clean: its incremental route stopped on GRT-0232 in a round of 213 nets, and with congestion
+# allowed the detailed router stood at 165 violations after 15 iterations, and at 45 to 69 with the
+# old guides added. A touched net instead gets the guides of every net that its pins were on before
+# the round, which cover its old path and the cells placed on it.
+foreach name $rerouted {
+  set net [$block findNet $name]
+  set sources {}
+  foreach iterm [$net getITerms] {
+    set key [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    if {[dict exists $pin_net $key]} { dict set sources [dict get $pin_net $key] 1 }
+  }
+  if {[dict exists $guides $name]} { dict set sources $name 1 }
+  $net clearGuides
+  foreach source [dict keys $sources] {
+    foreach entry [dict get $guides $source] {
+      lassign $entry layer via x1 y1 x2 y2 congested
+      odb::dbGuide_create $net $layer $via [odb::Rect box $x1 $y1 $x2 $y2] $congested
+    }
+  }
+  if {![llength [$net getGuides]]} { error "net $name has no guide to route in" }
 }
 detailed_route -output_drc $build_dir/reports/6_3_eco_drc_$round.rpt -droute_end_iter 64 -verbose 1
 if {![design_is_routed]} {
