@@ -81,3 +81,35 @@ This is reasoning, not a proof. A copy of the same commit with the flag kept
 until the grant or until no replay is owed passes all twelve runs, and its
 coverage reaches 99.8% of lines and 99.2% of branches: the new rounds also
 reach the merged next of a replay grant met by an ACK beyond the replayed PSN.
+
+Draw on the RTL after the flag fix
+----------------------------------
+
+The flag fix (commit c87d9e5) made the ``priority`` run pass again, and the
+draws below ran with every run passing. The first, on c87d9e5 at commit
+d198d9b, caught 28 of 30 (93.3%) and 18 of 20 control mutants (90%). Its new
+survivor 1 drops ``& !enable_set[q]`` from the ACK's sendable test
+(``rtl/rtx_retransmit.sv``, line 211). We added a case to the ``acks`` run
+that enables QP 1 again under an ACK or a NAK of its old window, swept over
+the enable write (commit d43daef). It passes on the RTL and fails on a copy
+whose test reads ``qp_sendable[q] | enable_set[q]``, but the mutant copy passes
+all twelve runs. ``enable_set`` is high only while ``qp_enable`` is low, and
+``qp_sendable`` only while it is high, both from the same net at the top, so
+we read the mutant as having no effect at the ports. That is reasoning and a
+simulation, not a proof.
+
+The draw on the current RTL (commit 48f4685, RTL of eaa46cd) ran with the
+``acks`` case in:
+
+=====================  =====================================================
+check                  result
+=====================  =====================================================
+mutants, all modules   29 of 30 caught (96.7%)
+mutants, control       18 of 20 caught (90%)
+coverage               99.8% of lines (1,124 of 1,126), 99.2% of branches
+                       (527 of 531)
+=====================  =====================================================
+
+Its survivors are the three of the earlier draws (``skip_flight`` without
+reset, QP 3 taking every ACK word, the header fields latched every cycle),
+with the reasons given above.
