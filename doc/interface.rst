@@ -225,7 +225,8 @@ payload and its ring offset and length. The rules:
   each PSN below L was already allowed once. A QP takes fresh data only when
   N equals L, L - O is less than 4, and L is before C (or C is unlimited, or
   O equals L: a QP with nothing outstanding may send one packet past its
-  credit limit).
+  credit limit). In ``rtx_final`` fresh data also needs the QP's pacing
+  test (*Fragment sender specification*, Transmit pacing in rtx_final).
 * **Grant.** A replay sends PSN N and sets N to N + 1. Fresh data sends PSN L
   and sets L and N to L + 1.
 * **ACK** with PSN a. It is taken when (a - O) mod 2^24 < (L - O) mod 2^24,
@@ -423,6 +424,35 @@ Access rules:
 * A write to ``CONTROL`` takes effect between packets of that QP: a packet
   already granted is sent whole.
 
+Pacing registers
+~~~~~~~~~~~~~~~~
+
+``rtx_final`` adds two registers for each QP in the global page. In
+``rtx_base`` every address from 0x080 to 0x0BC is unmapped, and a read of
+``PACE_RATE_0`` that gets SLVERR tells software that it talks to the base.
+Every register of the base keeps its address in the final.
+
+=============  ============  ====  =====  ===================================================
+Offset         Name          Type  Reset  Fields
+=============  ============  ====  =====  ===================================================
+0x080 + 8 x i  PACE_RATE_i   RW    0      [15:0] RATE, words per core cycle with 8 fraction
+                                          bits, 0 for a QP that is not paced
+0x084 + 8 x i  PACE_BURST_i  RW    0      [15:0] BURST, bucket limit in words
+=============  ============  ====  =====  ===================================================
+
+A word is 8 bytes of a packet on ``pkt_*``, headers and ICRC included.
+``RATE`` 0x0100 is one word a cycle, the full output rate of 7.68 Gb/s, and
+each step of ``RATE`` is 30 Mb/s. ``BURST`` reaches 65,535 words (512 KB). The
+bucket and its rules are given in *Fragment sender specification*, Transmit
+pacing in rtx_final.
+
+Both registers may be written at any time, also while the QP or any other QP
+is enabled. Bits [31:16] are ignored on a write and read 0. An offset for a
+QP index of ``NUM_QP`` or more is unmapped (0x0B0 to 0x0BC with 6 QPs), and
+the other access rules above apply. A write is performed in one core cycle,
+and the new value is held from the next cycle and before the write
+response.
+
 Where requests meet
 -------------------
 
@@ -439,4 +469,32 @@ write to an enabled QP's connection field     SLVERR, no change
 disable while a packet of the QP is granted   the packet is sent whole, no new grant
 ACK for a stopped or disabled QP              counted in ACKS_IGNORED, no effect
 ENABLE set in the cycle of an ACK or NAK      the enable loads the initial state, the word is ignored and counted
+============================================  ====================================================
+
+In ``rtx_final`` the pacer adds these cases. A cycle's grant decision uses the
+pacing test as held in that cycle, and the bucket update at the edge that ends
+the cycle uses the ``RATE``, ``BURST`` and bucket held in it.
+
+============================================  ====================================================
+Case                                          Outcome
+============================================  ====================================================
+``RATE`` or ``BURST`` written with a grant    the grant and the bucket update of the write's
+                                              cycle use the old values, the new ones count from
+                                              the next cycle
+``RATE`` written to 0                         the QP passes its test from the next cycle, the
+                                              bucket is set to ``BURST`` at the edge after, and a
+                                              charge due at that edge is dropped
+``RATE`` written from 0 to another value      the bucket starts full, at ``BURST``
+``BURST`` written below the bucket            the bucket drops to the new ``BURST`` at the first
+                                              update that uses it
+``BURST`` raised                              no tokens are added, the bucket fills at ``RATE``
+refill and charge at one edge                 the refill is capped at ``BURST`` first, then the
+                                              charge is taken, then the floor is applied
+NAK for a QP with a negative bucket           the replay is granted as in ``rtx_base``, with the
+                                              same NAK latency, and is charged
+rewind of a QP with a negative bucket         its replays are granted and charged, down to the
+                                              floor
+fresh packet with a negative bucket           not granted, the head fragment waits, and replays
+                                              of any QP may go
+``CONTROL.ENABLE`` written                    the bucket is unchanged
 ============================================  ====================================================

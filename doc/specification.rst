@@ -59,7 +59,8 @@ rtx_icrc            u_icrc        clk_core   CRC-32, 64 bits a cycle, with the R
 rtx_tx_output       u_output      clk_core   output register, skid buffer
 rtx_csr             u_csr         clk_axi,   AXI4-Lite slave, global registers and counters
                                   clk_core
-rtx_pacer                         clk_core   token bucket per QP (``rtx_final`` only)
+rtx_pacer           u_pacer       clk_core   token bucket per QP, pacing registers (``rtx_final``
+                                             only)
 ==================  ============  =========  ===================================================
 
 Every SRAM, clock gate and synchronizer is instantiated through its wrapper
@@ -162,6 +163,140 @@ fragment of a stopped, disabled or absent QP is discarded at once.
 The bench reports two figures, ``throughput_pct`` and
 ``nak_latency_cycles``. Their exact definitions are in *Interface of the
 fragment sender*, section Scheduling, latency and throughput.
+
+Transmit pacing in rtx_final
+----------------------------
+
+``rtx_final`` gives every QP a token bucket, so that each connection can be
+held to its share of the event builder's switch ports and the senders of a
+crate do not overrun a port together (incast). ``rtx_base`` has no pacer.
+The pacer counts tokens in 8-byte words with 8 fraction bits. A QP's bucket
+fills by ``RATE`` every core cycle up to ``BURST`` words, and every packet
+granted to the QP takes out its words. A QP whose bucket is negative takes no
+fresh packet. Replays are never held. ``RATE`` and ``BURST`` are registers of
+their own for each QP, listed in *Interface of the fragment sender*, section
+Pacing registers.
+
+Bucket rules
+~~~~~~~~~~~~
+
+The bucket B of a QP is a signed count in units of 1/256 word. A packet of P
+payload bytes is W = 8 + floor(P / 8) words on ``pkt_*`` (seven header words,
+the payload and the ICRC), so a full packet is 136 words. At every
+``clk_core`` edge the bucket is updated from the values of ``RATE``, ``BURST``
+and B held in the cycle before the edge:
+
+* If ``RATE`` is 0, B becomes 256 x ``BURST``. The QP is not paced, and its
+  packets are not charged.
+* Otherwise B becomes min(B + ``RATE``, 256 x ``BURST``) - 256 x W, where W is
+  the size of the QP's packet whose grant edge was the edge before, fresh or
+  replayed, and 0 if there is none. The result is limited below at -262,144
+  (-1,024 words). Debt beyond the floor is dropped.
+
+In a cycle, a QP may be granted a fresh packet only when its ``RATE`` is 0 or
+its B is 0 or more, both as held in that cycle. This test is added to the
+conditions for fresh data in *Interface of the fragment sender*, Retransmit
+state and rules. Replays, the grant from the registered NAK and the priority
+order do not look at the bucket.
+
+A core reset sets ``RATE``, ``BURST`` and B to 0. The bucket does not depend
+on ``CONTROL.ENABLE``. Enabling or disabling a QP leaves it as it is, and a
+disabled or stopped QP keeps filling up to ``BURST``.
+
+With every ``RATE`` at its reset value the test always passes, so
+``rtx_final`` grants the same packets in the same cycles as ``rtx_base``. The
+throughput of 100% for any mix of QPs and the NAK latency are those of the
+base, and the base's bench runs apply to the final unchanged.
+
+Charging replays
+~~~~~~~~~~~~~~~~
+
+We charge replays like fresh packets. A replay loads the switch port as much
+as a first transmission, and losses come when the port is congested, so a QP
+that replays should send less fresh data rather than exceed its rate.
+Replays are never held, which keeps the NAK latency, so they can take the
+bucket below the charge of one packet:
+
+* Fresh packets alone leave at most 136 words of debt, because a fresh packet
+  starts only from B of 0 or more.
+* One rewind replays at most a window of four packets, 544 words.
+* Repeated rewinds are bounded by the floor of -1,024 words. From the floor
+  the bucket is back at 0 after ceil(262,144 / ``RATE``) cycles.
+
+Rules seen at the ports
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Each rule below can be checked at the ports. A grant edge lies four edges
+before the packet's first word with ``pkt_ready`` high, and a register write is
+in force before its write response.
+
+* **NAK with an empty bucket.** The replay is granted exactly as in
+  ``rtx_base``, so the NAK latency is at most 6 cycles (5 at an idle output)
+  whatever the bucket holds. The replay is then charged.
+* **Rate.** Take T consecutive cycles in which the QP's ``RATE`` is not 0 and
+  the QP is granted no replay, with neither of its pacing registers written in
+  them or in the cycle before. The packets whose grant edges fall in them hold
+  at most ``BURST`` + 136 + (T + 1) x ``RATE`` / 256 words.
+* **Spacing at BURST 0.** With ``BURST`` at 0, ``RATE`` unchanged and no
+  replay of the QP, its fresh grant edges lie at least
+  2 + ceil(256 x W / ``RATE``) cycles apart, where W is the size of the
+  earlier packet. At ``RATE`` 0x0100 a QP sending
+  full packets therefore gets 136 words in 138 cycles. A ``BURST`` of 2 words
+  or more gives it the line rate.
+* **No deadlock.** The cap is never below 0, so a QP held by its bucket passes
+  its test again at most 1 + ceil(262,144 / ``RATE``) cycles after its last
+  grant edge while ``RATE`` is unchanged, whatever ``BURST`` is, even below
+  one packet (136 words) or 0. At the smallest rate (``RATE`` of 1) this is
+  262,145 cycles, about 2.2 ms.
+* **RATE of 0.** The QP is not paced from the cycle after the write, and its
+  test passes in every cycle.
+* **Reset values.** With every ``RATE`` at 0, every base bench run passes on
+  ``rtx_final``, with a throughput of 100% and the base's NAK latency.
+
+Pacing and the head-of-line wait
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The FIFO stays a single queue. A head fragment whose QP fails its bucket test
+waits at the head like one without credit, and every fragment behind it waits
+too. The block does not reorder the FIFO or lend tokens. Only replays are sent
+during the wait, and the wait ends when the bucket is back at 0, within the
+bound above, or at once when ``RATE`` is written to 0.
+
+The throughput rule of Throughput and the head-of-line wait still holds, with
+the head fragment's QP counted as able to send only while it passes its
+bucket test. While that QP is held and no QP owes a replay, the output idles.
+Over a long run, if a fraction f of the fresh words in the FIFO belong to one
+QP paced at ``RATE``, fresh data of all QPs together leaves at no more than
+``RATE`` / (256 x f) words per cycle, apart from debt dropped at the floor.
+We therefore pace every QP of a sender
+or none. A single paced QP among unpaced ones holds their fresh data behind
+its own fragments.
+
+Pacer design
+~~~~~~~~~~~~
+
+The grant path into ``u_scheduler.granted_psn`` is the slowest path of the
+block, so the pacer keeps both of its links with the scheduler off it:
+
+* Eligibility comes from one flop per QP (``fresh_allow``), loaded at every
+  edge from the next values of ``RATE`` and B. It enters the AND that forms
+  the QP's fresh request beside the candidate select.
+* The charge is taken from the grant registers (``granted``, ``granted_qp``,
+  ``granted_length``), so it lands at the edge after the grant edge. A grant
+  is followed by at least seven cycles with no grant point (the segmenter's
+  lead and gap), so every grant decision sees the charge of the one before.
+
+B is 25 bits, from -1,024 to just under 65,536 words, and the sum B + ``RATE``
+takes 26. ``RATE`` and ``BURST`` sit in the pacer in plain enabled flops,
+written through the global page of ``rtx_csr`` and read back through its read
+mux. The rewind and NAK grant logic of ``rtx_retransmit`` is not touched.
+
+Both revisions share the sources. ``rtx_sender`` has a parameter ``PACING``,
+0 by default. The final's design file defines ``RTX_PACING``, which sets it to
+1 and is the only conditional in the RTL besides the simulation checks. With
+``PACING`` at 0 the pacer is not instantiated, every ``fresh_allow`` is tied
+high and the pacing addresses stay unmapped, so the base elaborates to the
+logic it had before. The top keeps its name and ports in both revisions.
 
 Memories
 --------
