@@ -8,15 +8,19 @@ LEVEL ?= rtx_base
 CONFIG := signoff/$(LEVEL).toml
 THREADS ?= 8
 
-RTL := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+# DESIGN=designs/rtx_final.json selects the final's files and defines
+DESIGN ?= design.json
+RTL := $(shell python3 -c "import json; print(' '.join(json.load(open('$(DESIGN)'))['files']))")
+RTL_DEFINES := $(shell python3 -c "import json; print(' '.join('-D' + name for name in json.load(open('$(DESIGN)')).get('defines', [])))")
 CELL_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v
 SRAM_MODELS := $(wildcard $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_*P_512x*_c2_bm_bist.v) \
                $(wildcard $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_*P_core_behavioral*.v)
 
-.PHONY: help lint bench mutants coverage checks checks-faults signoff ci
+.PHONY: help lint base-equivalence bench mutants coverage checks checks-faults signoff ci
 
 help:
-	@echo "make lint       Verilator lint of the RTL"
+	@echo "make lint       Verilator lint of the RTL (DESIGN=designs/rtx_final.json for the final)"
+	@echo "make base-equivalence   rtx_base from these sources against commit $(REFERENCE) (Yosys)"
 	@echo "make bench      design rules and every bench run on the RTL (signoff)"
 	@echo "make ci         what CI runs: lock, design, bench, mutants, flow to global placement, early checks"
 	@echo "make place      synthesis, floorplan, grid and placement of $(LEVEL)"
@@ -29,8 +33,16 @@ help:
 # RTL
 
 lint:
-	verilator --lint-only -Wall -Wno-fatal -Wno-SPECIFYIGN -Wno-TIMESCALEMOD -Wno-MULTITOP -DFUNCTIONAL --top-module rtx_sender \
+	verilator --lint-only -Wall -Wno-fatal -Wno-SPECIFYIGN -Wno-TIMESCALEMOD -Wno-MULTITOP -DFUNCTIONAL $(RTL_DEFINES) --top-module rtx_sender \
 	  $(CELL_MODELS) $(SRAM_MODELS) $(RTL)
+
+# rtx_base built from the shared sources against the last commit before pacing, and the broken copy
+# that must fail
+REFERENCE ?= 6442aa8
+
+base-equivalence:
+	scripts/check_base_equivalence.sh $(REFERENCE)
+	scripts/check_base_equivalence.sh $(REFERENCE) --fault
 
 # SIGN-OFF GROUPS WHILE WORKING
 

@@ -435,22 +435,23 @@ Every register of the base keeps its address in the final.
 =============  ============  ====  =====  ===================================================
 Offset         Name          Type  Reset  Fields
 =============  ============  ====  =====  ===================================================
-0x080 + 8 x i  PACE_RATE_i   RW    0      [15:0] RATE, words per core cycle with 8 fraction
+0x080 + 8 x i  PACE_RATE_i   RW    0      [8:0] RATE, words per core cycle with 8 fraction
                                           bits, 0 for a QP that is not paced
-0x084 + 8 x i  PACE_BURST_i  RW    0      [15:0] BURST, bucket limit in words
+0x084 + 8 x i  PACE_BURST_i  RW    0      [11:0] BURST, bucket limit in words
 =============  ============  ====  =====  ===================================================
 
 A word is 8 bytes of a packet on ``pkt_*``, headers and ICRC included.
 ``RATE`` 0x0100 is one word a cycle, the full output rate of 7.68 Gb/s, and
-each step of ``RATE`` is 30 Mb/s. ``BURST`` reaches 65,535 words (512 KB). The
+each step of ``RATE`` is 30 Mb/s. Values above 0x0100 refill faster than the
+output can send. ``BURST`` reaches 4,095 words (32 KB), 30 full packets. The
 bucket and its rules are given in *Fragment sender specification*, Transmit
 pacing in rtx_final.
 
 Both registers may be written at any time, also while the QP or any other QP
-is enabled. Bits [31:16] are ignored on a write and read 0. An offset for a
-QP index of ``NUM_QP`` or more is unmapped (0x0B0 to 0x0BC with 6 QPs), and
-the other access rules above apply. A write is performed in one core cycle,
-and the new value is held from the next cycle and before the write
+is enabled. Bits above each field are ignored on a write and read 0. An offset
+for a QP index of ``NUM_QP`` or more is unmapped (0x0B0 to 0x0BC with 6 QPs),
+and the other access rules above apply. A write is performed in one core
+cycle, and the new value is held from the next cycle and before the write
 response.
 
 Where requests meet

@@ -189,7 +189,7 @@ and B held in the cycle before the edge:
 * If ``RATE`` is 0, B becomes 256 x ``BURST``. The QP is not paced, and its
   packets are not charged.
 * Otherwise B becomes min(B + ``RATE``, 256 x ``BURST``) - 256 x W, where W is
-  the size of the QP's packet whose grant edge was the edge before, fresh or
+  the size of the QP's packet whose grant edge was two edges before, fresh or
   replayed, and 0 if there is none. The result is limited below at -262,144
   (-1,024 words). Debt beyond the floor is dropped.
 
@@ -236,18 +236,18 @@ in force before its write response.
 * **Rate.** Take T consecutive cycles in which the QP's ``RATE`` is not 0 and
   the QP is granted no replay, with neither of its pacing registers written in
   them or in the cycle before. The packets whose grant edges fall in them hold
-  at most ``BURST`` + 136 + (T + 1) x ``RATE`` / 256 words.
+  at most ``BURST`` + 136 + (T + 2) x ``RATE`` / 256 words.
 * **Spacing at BURST 0.** With ``BURST`` at 0, ``RATE`` unchanged and no
   replay of the QP, its fresh grant edges lie at least
-  2 + ceil(256 x W / ``RATE``) cycles apart, where W is the size of the
-  earlier packet. At ``RATE`` 0x0100 a QP sending
-  full packets therefore gets 136 words in 138 cycles. A ``BURST`` of 2 words
-  or more gives it the line rate.
+  3 + ceil(256 x W / ``RATE``) cycles apart, where W is the size of the
+  earlier packet. At ``RATE`` 0x0100 a QP sending full packets therefore gets
+  136 words in 139 cycles. A ``BURST`` of 3 words or more gives it the line
+  rate.
 * **No deadlock.** The cap is never below 0, so a QP held by its bucket passes
-  its test again at most 1 + ceil(262,144 / ``RATE``) cycles after its last
+  its test again at most 2 + ceil(262,144 / ``RATE``) cycles after its last
   grant edge while ``RATE`` is unchanged, whatever ``BURST`` is, even below
   one packet (136 words) or 0. At the smallest rate (``RATE`` of 1) this is
-  262,145 cycles, about 2.2 ms.
+  262,146 cycles, about 2.2 ms.
 * **RATE of 0.** The QP is not paced from the cycle after the write, and its
   test passes in every cycle.
 * **Reset values.** With every ``RATE`` at 0, every base bench run passes on
@@ -268,9 +268,8 @@ bucket test. While that QP is held and no QP owes a replay, the output idles.
 Over a long run, if a fraction f of the fresh words in the FIFO belong to one
 QP paced at ``RATE``, fresh data of all QPs together leaves at no more than
 ``RATE`` / (256 x f) words per cycle, apart from debt dropped at the floor.
-We therefore pace every QP of a sender
-or none. A single paced QP among unpaced ones holds their fresh data behind
-its own fragments.
+We therefore pace every QP of a sender or none. A single paced QP among
+unpaced ones holds their fresh data behind its own fragments.
 
 Pacer design
 ~~~~~~~~~~~~
@@ -279,24 +278,52 @@ The grant path into ``u_scheduler.granted_psn`` is the slowest path of the
 block, so the pacer keeps both of its links with the scheduler off it:
 
 * Eligibility comes from one flop per QP (``fresh_allow``), loaded at every
-  edge from the next values of ``RATE`` and B. It enters the AND that forms
-  the QP's fresh request beside the candidate select.
+  edge from the next values of ``RATE`` and B. The top ANDs it with the QP's
+  fresh request from ``rtx_retransmit`` before the scheduler, which takes the
+  result as its fresh request.
 * The charge is taken from the grant registers (``granted``, ``granted_qp``,
-  ``granted_length``), so it lands at the edge after the grant edge. A grant
-  is followed by at least seven cycles with no grant point (the segmenter's
-  lead and gap), so every grant decision sees the charge of the one before.
+  ``granted_length``) into a register of the pacer at the edge after the grant
+  edge, and reaches the bucket one edge later. A grant is followed by at least
+  seven cycles with no grant point (the segmenter's lead and gap), so every
+  grant decision sees the charge of the one before.
 
-B is 25 bits, from -1,024 to just under 65,536 words, and the sum B + ``RATE``
-takes 26. ``RATE`` and ``BURST`` sit in the pacer in plain enabled flops,
-written through the global page of ``rtx_csr`` and read back through its read
-mux. The rewind and NAK grant logic of ``rtx_retransmit`` is not touched.
+The bucket is updated in one cycle. The cap test (256 x ``BURST`` - B -
+``RATE`` below 0), the refilled sum less the charge and the cap less the charge
+are each a single adder from flops, and the floor is found from the top bits
+of the sum, so only selects follow the adders. B is 22 bits, from -1,024 to
+just under 4,096 words, and the sums take 23. ``RATE`` and ``BURST`` sit in
+the pacer in plain enabled flops, written through the global page of
+``rtx_csr`` and read back through its read mux. The rewind and NAK grant logic
+of ``rtx_retransmit`` is not touched.
 
 Both revisions share the sources. ``rtx_sender`` has a parameter ``PACING``,
 0 by default. The final's design file defines ``RTX_PACING``, which sets it to
 1 and is the only conditional in the RTL besides the simulation checks. With
-``PACING`` at 0 the pacer is not instantiated, every ``fresh_allow`` is tied
-high and the pacing addresses stay unmapped, so the base elaborates to the
-logic it had before. The top keeps its name and ports in both revisions.
+``PACING`` at 0 the pacer is not instantiated, the fresh requests reach the
+scheduler as they are and the pacing decode of ``rtx_csr`` is not built. The
+top keeps its name and ports in both revisions.
+
+The base therefore elaborates to the logic it had before, but not to the same
+netlist. Synthesized up to technology mapping, it has the same cells of every
+type as the sources of commit 6442aa8, and ``make base-equivalence`` proves
+the two equivalent (Yosys, flops matched by name, macros and clock gates cut
+out with their inputs compared). The technology mapping depends on net names
+and cell order, which the new ports and wires change, so the flow's synthesis
+maps the base to 36,713 logic cells instead of 36,361, with 0.45% more cell
+area. A rebuild of ``rtx_base`` from these sources is therefore a new netlist,
+and its sign-off results do not carry over.
+
+The flow's synthesis settings (ORFS, ``ABC_AREA = 1``, slow corner) give these
+sizes, counted as in Sizing of NUM_QP. The cell area is that of the synthesized
+netlist, before placement and repair.
+
+======================  ============  =====  ===================  ==========================
+Build                   Logic cells   Flops  Cell area mm2        Difference to the base
+======================  ============  =====  ===================  ==========================
+base before pacing      36,361        7,457  0.714
+base, these sources     36,713        7,457  0.717                mapping only
+final                   40,260        7,732  0.766                +10.7% cells, +7.3% area
+======================  ============  =====  ===================  ==========================
 
 Memories
 --------
@@ -736,4 +763,7 @@ context     each connection field's clock gate opens in   sign-off setup at slow
             the cycle after the write, from a flop        0.175 ns on the gates' enables
             beside the gate                               (launched at ``u_csr.reg_address``,
                                                           gate clocked 0.83 ns earlier)
+top, csr    parameter ``PACING``, the pacer and its       ``rtx_final`` adds transmit pacing
+            register decode, built only in ``rtx_final``  (Transmit pacing in rtx_final), and
+                                                          ``rtx_base`` keeps equivalent logic
 ==========  ============================================  =====================================

@@ -1,6 +1,7 @@
 // AXI4-Lite slave, global registers and counters.
 module rtx_csr #(
-  parameter int NUM_QP = 8
+  parameter int NUM_QP = 8,
+  parameter bit PACING = 1'b0
 ) (
   input  logic        clk_core,
   input  logic        clk_axi,
@@ -34,6 +35,13 @@ module rtx_csr #(
   output logic [31:0] reg_write_data,
   input  logic [31:0] qp_read_data,
   input  logic        qp_error,
+
+  output logic        pace_write,
+  output logic [5:2]  pace_address,
+  output logic [11:0] pace_write_data,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [11:0] pace_read_data,           // read only by rtx_final
+  /* verilator lint_on UNUSEDSIGNAL */
 
   output logic [31:0] source_ip,
   output logic [7:0]  ip_ttl,
@@ -404,6 +412,33 @@ module rtx_csr #(
     endcase
   end
 
+  // PACING REGISTERS
+  // Only rtx_final maps them. They are writable at any time, and their writes bypass the global
+  // registers, whose case would take any other offset as TIMER. The base takes the global
+  // decode as it is, so that it elaborates to the same cells as before.
+  logic        mapped;
+  logic        write_error;
+  logic [31:0] read_data;
+
+  if (PACING) begin : g_pace_decode
+    logic pace_mapped;
+
+    assign pace_mapped = (access_address[7:6] == 2'b10) && (32'(access_address[5:3]) < NUM_QP)
+                       && (access_address[1:0] == 2'd0);
+    assign pace_write  = access_start && access_write && !qp_target && !strobe_error && pace_mapped;
+    assign mapped      = global_mapped || pace_mapped;
+    assign write_error = pace_mapped ? strobe_error : global_write_error;
+    assign read_data   = pace_mapped ? {20'd0, pace_read_data} : global_read_data;
+  end else begin : g_no_pace_decode
+    assign pace_write  = 1'b0;
+    assign mapped      = global_mapped;
+    assign write_error = global_write_error;
+    assign read_data   = global_read_data;
+  end
+
+  assign pace_address    = access_address[5:2];
+  assign pace_write_data = write_data[11:0];
+
   // QP REGISTER BUS AND RESPONSE
   // rtx_qp_context answers in the cycle after the request.
   logic qp_waiting;
@@ -432,8 +467,8 @@ module rtx_csr #(
         response_data  <= 32'd0;
         response_error <= strobe_error;
       end else if (access_start) begin
-        response_data  <= access_write || !global_mapped ? 32'd0 : global_read_data;
-        response_error <= access_write ? global_write_error : !global_mapped;
+        response_data  <= access_write || !mapped ? 32'd0 : read_data;
+        response_error <= access_write ? write_error : !mapped;
       end else if (qp_waiting) begin
         response_data  <= qp_reading && !qp_error ? qp_read_data : 32'd0;
         response_error <= qp_error;

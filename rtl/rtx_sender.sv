@@ -1,7 +1,13 @@
 // RoCEv2 event-fragment sender.
 module rtx_sender #(
   parameter int NUM_QP       = 6,
-  parameter int LINK_BUFFERS = 8
+  parameter int LINK_BUFFERS = 8,
+  // The design file of rtx_final defines RTX_PACING.
+`ifdef RTX_PACING
+  parameter bit PACING       = 1'b1
+`else
+  parameter bit PACING       = 1'b0
+`endif
 ) (
   input  logic        clk_core,
   input  logic        clk_ing,
@@ -165,6 +171,12 @@ module rtx_sender #(
   logic [31:0] reg_write_data;
   logic [31:0] qp_read_data;
   logic        qp_error;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic        pace_write;                   // the base leaves the pacing bus open
+  logic [5:2]  pace_address;
+  logic [11:0] pace_write_data;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [11:0] pace_read_data;
   logic [31:0] source_ip;
   logic [7:0]  ip_ttl;
   logic [7:0]  ip_tos;
@@ -185,7 +197,8 @@ module rtx_sender #(
   logic        count_fragment_cut;
 
   rtx_csr #(
-    .NUM_QP (NUM_QP)
+    .NUM_QP (NUM_QP),
+    .PACING (PACING)
   ) u_csr (
     .clk_core                  (clk_core),
     .clk_axi                   (clk_axi),
@@ -217,6 +230,10 @@ module rtx_sender #(
     .reg_write_data            (reg_write_data),
     .qp_read_data              (qp_read_data),
     .qp_error                  (qp_error),
+    .pace_write                (pace_write),
+    .pace_address              (pace_address),
+    .pace_write_data           (pace_write_data),
+    .pace_read_data            (pace_read_data),
     .source_ip                 (source_ip),
     .ip_ttl                    (ip_ttl),
     .ip_tos                    (ip_tos),
@@ -295,6 +312,7 @@ module rtx_sender #(
   logic [NUM_QP-1:0]       replay_request;
   logic [NUM_QP-1:0]       fresh_request;
   logic [NUM_QP-1:0]       priority_request;
+  logic [NUM_QP-1:0]       fresh_eligible;     // fresh request that passed the pacing test
   logic                    nak_request;
   logic [2:0]              nak_qp;
   logic [23:0]             nak_psn;
@@ -369,7 +387,7 @@ module rtx_sender #(
     .clk               (clk_core),
     .rst_n             (rst_core_sync_n),
     .replay_request    (replay_request),
-    .fresh_request     (fresh_request),
+    .fresh_request     (fresh_eligible),
     .priority_request  (priority_request),
     .nak_request       (nak_request),
     .nak_qp            (nak_qp),
@@ -394,6 +412,31 @@ module rtx_sender #(
     .granted_length    (granted_length),
     .link_credit_count (link_credit_count)
   );
+
+  // PACER
+  if (PACING) begin : g_pacer
+    logic [NUM_QP-1:0] fresh_allow;
+
+    rtx_pacer #(
+      .NUM_QP (NUM_QP)
+    ) u_pacer (
+      .clk               (clk_core),
+      .rst_n             (rst_core_sync_n),
+      .config_write      (pace_write),
+      .config_address    (pace_address),
+      .config_write_data (pace_write_data),
+      .config_read_data  (pace_read_data),
+      .granted           (granted),
+      .granted_qp        (granted_qp),
+      .granted_length    (granted_length[10:3]),
+      .fresh_allow       (fresh_allow)
+    );
+
+    assign fresh_eligible = fresh_request & fresh_allow;
+  end else begin : g_no_pacer
+    assign fresh_eligible = fresh_request;
+    assign pace_read_data = '0;
+  end
 
   // SEGMENTER AND REPLAY STORE
   logic        access_valid;

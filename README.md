@@ -28,7 +28,9 @@ reason from a report, a review finding or a failing test, written in its
 commit. One change followed, for a failing bench run (see *Fragment sender
 specification*, RTL freeze). The outline and the pin list are frozen with it
 (see *Fragment sender specification*, Outline). The final drop (`rtx_final`)
-is not started.
+has its RTL, which adds transmit pacing (`rtl/rtx_pacer.sv`,
+`designs/rtx_final.json`, `signoff/rtx_final.toml`). Its layout is not
+started.
 
 ## Targets and results
 
@@ -60,6 +62,9 @@ is not started.
 * No repair runs after detailed routing, so the misses of the routed layout
   stay. The antenna repair stops on congestion in its incremental global
   route (GRT-0232) before it places a diode.
+* The shared sources give `rtx_base` the same logic as before pacing, but the
+  flow maps it to a different netlist (36,713 logic cells instead of 36,361),
+  so a rebuild of the base from them needs its own sign-off run.
 * The kit's stricter antenna deck, run by hand once, reports 3,131 markers
   (runs/signoff_balance.rst), which were not examined one by one.
 
@@ -80,7 +85,8 @@ Icarus Verilog and KLayout. `make model` also needs the Debian package
 | `make checks` | the project's own checks on the routed netlist and layout: scan flush, reset with four-state values, outline, utilization, pins and chains |
 | `make signoff` | `make checks`, their bad-input cases, then the full `signoff run signoff/rtx_base.toml --record` (about half an hour) |
 | `make model` | the Murphi models of the retransmit protocol (outside CI) |
-| `make lint` | Verilator lint of the RTL |
+| `make lint` | Verilator lint of the RTL (`DESIGN=designs/rtx_final.json` for the final) |
+| `make base-equivalence` | formal equivalence of `rtx_base` from the current sources with commit 6442aa8, the last before pacing, and its broken copy that must fail (about 20 minutes) |
 
 Only `SIGNOFF PASS` from `signoff run` signs the block off. The project's own
 checks cover what that command does not judge (*Fragment sender
@@ -101,8 +107,9 @@ items, so failing bench runs are listed in `signoff/pending` too.
 | `constraints/` | SDC for the modes `func` and `shift` |
 | `flow/` | synthesis settings, the floorplan, grid, placement, clock tree, routing, GDS and hand-off stages, the pin list |
 | `model/` | Murphi models of the retransmit protocol |
+| `designs/` | the design file of `rtx_final`, which adds the pacer and its define to the base's |
 | `signoff/` | sign-off configuration and `signoff/pending`, the open items |
 | `doc/` | specification, interface, integration notes, design review |
 | `runs/` | the table of runs and a record of each run that decided something |
-| `scripts/` | the project's own checks, the CI driver and the cell count |
+| `scripts/` | the project's own checks, the CI driver, the cell count and the equivalence of the base with its sources before pacing |
 | `tests/` | gate-level testbenches of the scan and reset checks and the bad inputs of the checks |
