@@ -222,3 +222,97 @@ Second reading
        is already granted (1 to 5 cycles) and two NAKs for two QPs in
        successive cycles.
      - passed
+
+Review of transmit pacing
+-------------------------
+
+The pacing rules of ``rtx_final`` (*Fragment sender specification*, Transmit
+pacing in rtx_final, and *Interface of the fragment sender*, Pacing
+registers) were read by one reviewer who had only the requirements and the
+two documents. The reviewer found the five cases that had to be settled sound
+(NAK with an empty bucket, a burst below one packet or a rate of 0, the
+head-of-line wait as a behaviour, reset values, writes while enabled), and
+the widths, the floor and the bounds correct. Rows 17 to 23 are the faults
+found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 18 6
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+     - Status
+   * - 17
+     - QP 0 at ``BURST`` 0 sends full packets with grants at G, G+136 and so
+       on, and ``PACE_RATE_0`` is written from 0 to 1 near G. Landing one
+       core cycle earlier or later moves the next grant from G+136 to about
+       G+34,818, and the ports do not show which cycle the write landed in.
+     - medium
+     - The rules on pacing writes hold for grants decided from the write
+       response on. A grant decided between the write's handshake and its
+       response may use the old or the new value.
+     - A bench run of ``rtx_final`` that writes while the QP is enabled, near
+       grants and replays, and checks the rules from the response on.
+     - open
+   * - 18
+     - At ``RATE`` 0x0100 and ``BURST`` 2 a QP sends at line rate but fails
+       its test in 134 of 136 cycles, so the throughput figure has no window
+       to measure, and a pacer that lost a cycle a packet would pass every
+       stated rule.
+     - medium
+     - For a backlogged QP at ``BURST`` 0, fresh grant edges lie exactly
+       max(W, 3 + ceil(256 x W / ``RATE``)) cycles apart (the charge lands two
+       edges after the grant edge).
+     - A bench run of ``rtx_final`` that checks the exact spacing at
+       ``BURST`` 0.
+     - open
+   * - 19
+     - The aggregate bound ``RATE`` / (256 x f) counted f in FIFO words and
+       the rate in packet words. A QP paced at 64 with 1,024-byte fragments,
+       alternating with 128 four-byte fragments of an unpaced QP, gives a
+       bound of 0.5 words a cycle where the output carries 1.0.
+     - medium
+     - f is the paced QP's share of the fresh words on ``pkt_*``, and the
+       bound is in words on ``pkt_*``.
+     - none (a system calculation)
+     - fixed in text
+   * - 20
+     - Six QPs at ``RATE`` 42 (98.4% of the line) with the aggregator sending
+       runs of 16 fragments of 8 KB per QP run at 16.4% of the line, since
+       only the head QP's rate counts during its run.
+     - medium
+     - The specification states that the sum of the rates is approached only
+       when every ``BURST`` covers the longest run of one QP's fragments, and
+       that with any ``RATE`` other than 0 the final no longer meets one word
+       a cycle for any mix of QPs.
+     - none (a statement of the guarantee)
+     - fixed in text
+   * - 21
+     - ``RATE`` counts words on ``pkt_*`` only. With 4-byte fragments the
+       switch port also carries 38 bytes of framing a packet, and a QP loads
+       it 59% above its programmed share.
+     - low
+     - *Interface of the fragment sender* says what ``RATE`` counts and gives
+       the derating for the smallest packet.
+     - none
+     - fixed in text
+   * - 22
+     - A base register test that expects an error at every unmapped global
+       address fails on the final at 0x080 to 0x0AC.
+     - low
+     - The base's runs apply to the final except for checks of unmapped
+       addresses, which take the final's map.
+     - Bench run ``csr`` on both levels.
+     - open
+   * - 23
+     - The reason given for every grant decision seeing the charge before it
+       (the segmenter's lead and gap) does not hold for replays or the NAK
+       grant.
+     - low
+     - The reason is the minimum packet of 8 words: grants are at least that
+       many edges apart.
+     - none
+     - fixed in text

@@ -442,7 +442,12 @@ Offset         Name          Type  Reset  Fields
 
 A word is 8 bytes of a packet on ``pkt_*``, headers and ICRC included.
 ``RATE`` 0x0100 is one word a cycle, the full output rate of 7.68 Gb/s, and
-each step of ``RATE`` is 30 Mb/s. Values above 0x0100 refill faster than the
+each step of ``RATE`` is 30 Mb/s. ``RATE`` counts only these words. The MAC
+adds 38 bytes a packet on the link (Ethernet header, FCS, preamble and the
+gap), so a QP loads a switch port above its ``RATE`` by (W x 8 + 38) / (W x 8)
+for packets of W words: 3% for full packets and 59% for packets of 8 words
+(4-byte fragments). Software that paces small packets lowers ``RATE`` by that
+factor. Values above 0x0100 refill faster than the
 output can send. ``BURST`` reaches 4,095 words (32 KB), 30 full packets. The
 bucket and its rules are given in *Fragment sender specification*, Transmit
 pacing in rtx_final.
@@ -452,7 +457,8 @@ is enabled. Bits above each field are ignored on a write and read 0. An offset
 for a QP index of ``NUM_QP`` or more is unmapped (0x0B0 to 0x0BC with 6 QPs),
 and the other access rules above apply. A write is performed in one core
 cycle, and the new value is held from the next cycle and before the write
-response.
+response. The ports do not show that cycle, so the pacing rules on writes
+hold from the write response on.
 
 Where requests meet
 -------------------

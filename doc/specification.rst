@@ -206,7 +206,8 @@ disabled or stopped QP keeps filling up to ``BURST``.
 With every ``RATE`` at its reset value the test always passes, so
 ``rtx_final`` grants the same packets in the same cycles as ``rtx_base``. The
 throughput of 100% for any mix of QPs and the NAK latency are those of the
-base, and the base's bench runs apply to the final unchanged.
+base, and the base's bench runs apply to the final, except that a check of an
+unmapped address takes the final's map, in which 0x080 to 0x0AC are mapped.
 
 Charging replays
 ~~~~~~~~~~~~~~~~
@@ -227,8 +228,12 @@ Rules seen at the ports
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 Each rule below can be checked at the ports. A grant edge lies four edges
-before the packet's first word with ``pkt_ready`` high, and a register write is
-in force before its write response.
+before the packet's first word while ``pkt_ready`` has been high since the
+skid buffer last drained. A pacing write is in force from its write response
+on. A grant decided between the write's handshake and its response may use
+the old or the new value and may or may not be charged under it, since the
+ports do not show the core cycle in which the write lands, so the rules on
+writes hold from the response on.
 
 * **NAK with an empty bucket.** The replay is granted exactly as in
   ``rtx_base``, so the NAK latency is at most 6 cycles (5 at an idle output)
@@ -240,7 +245,10 @@ in force before its write response.
 * **Spacing at BURST 0.** With ``BURST`` at 0, ``RATE`` unchanged and no
   replay of the QP, its fresh grant edges lie at least
   3 + ceil(256 x W / ``RATE``) cycles apart, where W is the size of the
-  earlier packet. At ``RATE`` 0x0100 a QP sending full packets therefore gets
+  earlier packet. A QP whose next fragment waits complete at the head of the
+  FIFO, with credit, link credit and a free grant point, is granted exactly
+  max(W, 3 + ceil(256 x W / ``RATE``)) cycles after its earlier grant, so a
+  pacer that loses cycles is seen. At ``RATE`` 0x0100 a QP sending full packets therefore gets
   136 words in 139 cycles. A ``BURST`` of 3 words or more gives it the line
   rate.
 * **No deadlock.** The cap is never below 0, so a QP held by its bucket passes
@@ -265,11 +273,21 @@ bound above, or at once when ``RATE`` is written to 0.
 The throughput rule of Throughput and the head-of-line wait still holds, with
 the head fragment's QP counted as able to send only while it passes its
 bucket test. While that QP is held and no QP owes a replay, the output idles.
-Over a long run, if a fraction f of the fresh words in the FIFO belong to one
-QP paced at ``RATE``, fresh data of all QPs together leaves at no more than
-``RATE`` / (256 x f) words per cycle, apart from debt dropped at the floor.
-We therefore pace every QP of a sender or none. A single paced QP among
-unpaced ones holds their fresh data behind its own fragments.
+Over a long run, if a fraction f of the fresh words on ``pkt_*`` belong to
+one QP paced at ``RATE``, fresh data of all QPs together leaves at no more
+than ``RATE`` / (256 x f) words on ``pkt_*`` per cycle, apart from debt
+dropped at the floor. A single paced QP among unpaced ones holds their fresh
+data behind its own fragments.
+
+Pacing every QP does not by itself give the sum of the rates. While a run of
+one QP's fragments stands at the head, the output carries that QP's rate
+alone, and the other buckets stop at their caps. Six QPs at ``RATE`` 42
+(98.4% of the line) with runs of 16 fragments of 8 KB per QP send at 16.4% of
+the line. The sum of the rates is approached only when every QP's ``BURST``
+covers the longest run of its fragments, or when the aggregator interleaves
+the QPs finely, which works against small bursts at the builder's switches.
+With any ``RATE`` other than 0 the final therefore does not meet one word per
+cycle for any mix of QPs. That requirement holds with every ``RATE`` at 0.
 
 Pacer design
 ~~~~~~~~~~~~
@@ -283,9 +301,10 @@ block, so the pacer keeps both of its links with the scheduler off it:
   result as its fresh request.
 * The charge is taken from the grant registers (``granted``, ``granted_qp``,
   ``granted_length``) into a register of the pacer at the edge after the grant
-  edge, and reaches the bucket one edge later. A grant is followed by at least
-  seven cycles with no grant point (the segmenter's lead and gap), so every
-  grant decision sees the charge of the one before.
+  edge, and reaches the bucket one edge later. Every packet is at least 8 words (a 4-byte
+  payload), and the next grant comes at least that many edges after a grant,
+  so every grant decision, replays and the NAK grant included, sees the
+  charge of the one before.
 
 The bucket is updated in one cycle. The cap test (256 x ``BURST`` - B -
 ``RATE`` below 0), the refilled sum less the charge and the cap less the charge
