@@ -74,6 +74,7 @@ proc move_clock_pins {target} {
     puts "eco: clock pin [get_full_name $pin] moves to [$best getName]"
     $sink disconnect
     $sink connect $best
+    lappend ::spanned [$best getName]
   }
 }
 
@@ -161,6 +162,7 @@ global_route -start_incremental
 
 set eco_setup_margin 0.05
 set eco_hold_margin 0.05
+set spanned {}
 move_clock_pins $clock_slew_target
 for {set pass 0} {$pass < 3} {incr pass} {
   puts "eco: round $round, electrical pass $pass, [upsize_electrical] drivers sized up"
@@ -216,6 +218,20 @@ foreach name $rerouted {
       lassign $entry layer via x1 y1 x2 y2 congested
       odb::dbGuide_create $net $layer $via [odb::Rect box $x1 $y1 $x2 $y2] $congested
     }
+  }
+
+  # A net that is new, or that took a clock pin from another tree net, may find its old guides
+  # apart (DRT-0218). It also gets the box around its pins, in whole tiles, on Metal2 to Metal4.
+  if {[dict exists $guides $name] && $name ni $spanned} continue
+  set tile [expr {round($gcell_size * [$block getDbUnitsPerMicron])}]
+  set box [$net getTermBBox]
+  set x1 [expr {[$box xMin] / $tile * $tile}]
+  set y1 [expr {[$box yMin] / $tile * $tile}]
+  set x2 [expr {([$box xMax] / $tile + 1) * $tile}]
+  set y2 [expr {([$box yMax] / $tile + 1) * $tile}]
+  foreach {layer_name via_name} {Metal2 Metal3 Metal3 Metal4 Metal4 Metal4} {
+    set tech [$block getTech]
+    odb::dbGuide_create $net [$tech findLayer $layer_name] [$tech findLayer $via_name] [odb::Rect box $x1 $y1 $x2 $y2] 0
   }
   if {![llength [$net getGuides]]} { error "net $name has no guide to route in" }
 }
