@@ -39,7 +39,7 @@ signoff_step() {
 final_steps() {
   local threads=$1
   step "rtx_final: signoff $final_checks" signoff_step build/ci/final_signoff.log run signoff/rtx_final.toml --only "$final_checks" -j "$threads" --out build/signoff/ci_final
-  step "rtx_final: flow to global placement" make -f flow/flow.mk ci-place LEVEL=rtx_final
+  step "rtx_final: flow to global placement" make -f flow/flow.mk ci-place LEVEL=rtx_final BUILD_DIR=build/rtx_final
   step "rtx_final: signoff early" signoff_step build/ci/final_early.log run signoff/rtx_final.toml --early build/rtx_final/4_1_global_place.odb -j "$threads" --out build/signoff/early_final
   echo "$passed $failed ${failures[*]}" > build/ci/final_result
 }
