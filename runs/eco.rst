@@ -68,3 +68,65 @@ global route, setup after repair  -0.53 ns    -1.62 ns
 ================================  ==========  ==========
 
 The placer did not move cells into the south-east quarter at either density.
+
+Base rebuild through the ECO stage
+----------------------------------
+
+The rebuild is ``make -f flow/flow.mk`` on 8 threads with the RTL of commit
+eaa46cd (the connection-field gates, the flag rule and the registered credit
+limit after freeze) and the flow of commit a2a883a. Its stages before the ECO:
+
+==================  ==========  ==========  ==========
+stage               WNS ns      TNS ns      hold ns
+==================  ==========  ==========  ==========
+placement           +0.280      0           -0.590
+clock tree          -0.38       -1.56       +0.01
+global route        -0.34       -4.08       +0.15
+==================  ==========  ==========  ==========
+
+WNS and TNS are ``clk_core`` in func at slow, as in ``route_balance.rst``.
+The ECO rounds, from ``reports/6_3_eco.txt`` (extracted parasitics, setup
+and TNS at slow, slew and capacitance counted over both corners):
+
+.. code-block:: text
+
+   round 0  setup  -1.082 ns  tns  -19.222 ns  hold slow  0.027 fast -0.075 ns  slew   2  cap   5  clock pin slew 0.391 ns  antenna nets 224
+   round 1  setup  -0.107 ns  tns   -0.251 ns  hold slow  0.164 fast  0.075 ns  slew   0  cap   1  clock pin slew 0.107 ns  antenna nets   6
+   round 2  setup  -0.112 ns  tns   -0.134 ns  hold slow  0.164 fast  0.075 ns  slew   0  cap   1  clock pin slew 0.107 ns  antenna nets   4
+   round 3  setup  -0.130 ns  tns   -0.153 ns  hold slow  0.164 fast  0.075 ns  slew   0  cap   1  clock pin slew 0.107 ns  antenna nets   3
+
+Round 0 moved three clock pins to leaf nets, sized up 4 drivers for slew and
+capacitance and 12 cells for setup, added hold buffers to +0.074 ns, placed
+234 diodes and routed 310 nets again in 580 s, its router ending at 0
+violations after 5 minutes. Rounds 1 and 2 routed 26 nets or fewer each.
+
+What is left after round 3:
+
+* Setup at slow: two endpoints, ``u_retransmit.g_qp[0].qp_next[8]`` and
+  ``g_qp[1].qp_next[6]``, on the ACK path into the next PSN. Sizing alone
+  stopped there (round 2's repair read +0.033 ns on placement estimates for
+  the touched nets, and the route read -0.112 ns).
+* Capacitance: ``u_fifo.u_ram_low.u_macro/B_DOUT[30]``, 0.07 pF against the
+  SRAM's 0.06 pF. The stage sizes up drivers only, and an SRAM output cannot be
+  sized.
+* Three antenna nets, each one that a round's diode did not cover or that its
+  route lengthened.
+
+The fix for the first two is in the stage as committed after this run:
+``repair_design`` runs after the sizing passes, so an SRAM output gets a
+buffer, and a second setup repair may buffer. A new net is routed in the
+guides of the net it came from and in the box around its pins. That version
+has not run yet.
+
+The run did not end in ``make``. The round 2 session read ``flow/eco.tcl``
+while the file was being replaced by the next version, and stopped with a Tcl
+error after it had written its database. Round 3's check, the copy to
+``6_final.odb``, the DEF, the GDS and the routed netlist were then made by the
+same commands by hand. No sign-off run was made of this layout, and its flow
+reports were not written; the figures above are the stage's own. A later
+``make`` in the same folder started the base again from synthesis, because the
+pacing merge changed the base's sources, and was stopped in detailed routing.
+The routed database and GDS of the ECO stage were kept.
+
+.. image:: eco_final.png
+   :width: 150

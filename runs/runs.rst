@@ -19,6 +19,10 @@ freeze, 1034.4 x 4137.6     e436891     sign-off    -2.191     -85.0            
 diodes on global routes     5f5682e-    routed      n/a        n/a              n/a       0         n/a  n/a
 leaf balance, grant fix     5f5682e     sign-off    -0.175     -0.90            +0.011    0         0    51.7%
 repair on routed database   5f5682e+    routed      n/a        n/a              n/a       0         538k n/a
+density 0.55 trial          c458c57-    global rt   -1.62      n/a              n/a       5451      n/a  n/a
+whole-block reroute ECO     562635e-    routed      -0.502     -18.4            +0.061    0         0    n/a
+ECO rounds on that reroute  48f4685     routed      +0.134     0                +0.062    0         0    n/a
+rebuild, ECO stage          a2a883a     routed      -0.130     -0.153           +0.075    0         0    n/a
 ==========================  ==========  ==========  =========  ===============  ========  ========  ===  ===========
 
 WNS and TNS are clk_core in func at the slow corner. Hold is the worst of
@@ -37,4 +41,8 @@ sign-off run). "a7d74b1-" and "5f5682e-" mark trials with flow scripts between
 two commits, and "5f5682e+" a trial script that is not part of the flow; each
 is described in its record. The two 5f5682e trials stopped: the first left 47
 nets unrouted, and the second stopped in detailed routing with 538,273
-violations.
+violations. ``eco.rst`` records the ECO stage: its trials on the balance layout
+(``562635e-`` and ``c458c57-`` mark scripts between commits), and the rebuild
+of RTL eaa46cd through three ECO rounds, whose routed figures are the stage's
+own (no sign-off run was made of it). The overflow of the density trial is
+FastRoute's at the global route stage.

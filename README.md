@@ -11,26 +11,37 @@ stack on the east edge.
 
 <img src="runs/balance_final.png" alt="rtx_base routed, north up: the SRAM stack on the east edge, main logic in the south" width="120">
 
-**Status: not signed off.** `rtx_base` is routed to GDS at the outline derived at
-RTL freeze, and the full sign-off run of the current layout
-(runs/signoff_balance.rst) ended `SIGNOFF OPEN` with every miss listed as
-pending. LVS, DRC, routing rules,
-equivalence, gate-level simulation, crossings, hold, bench, coverage, mutants,
-goals, power and static drop pass. Setup at slow misses by 0.175 ns on 11
-endpoints, one clock pin is over the slew limit, 17 pins over the slew limit
-and 11 over the capacitance limit, and 237 nets break an antenna rule. Every
-miss is a row of `signoff/pending` with its figure and cause. No timing or
-electrical repair follows detailed routing: a repair trial on the routed
-database did not converge in the router (runs/route_balance.rst).
+**Status: not signed off.** The last full sign-off run of `rtx_base`
+(runs/signoff_balance.rst, RTL ecdc75a) ended `SIGNOFF OPEN` with every miss
+listed as pending: setup at slow -0.175 ns on 11 endpoints, one clock pin over
+the slew limit, 17 slew and 11 capacitance pins, and 237 antenna nets. LVS,
+DRC, routing rules, equivalence, gate-level simulation, crossings, hold,
+bench, coverage, mutants, goals, power and static drop passed.
+
+Since then the flow has an ECO stage after detailed routing (runs/eco.rst):
+rounds of repair on the routed block's extracted parasitics, each routing only
+the nets that it touched. A rebuild of the current base RTL through three
+rounds (RTL eaa46cd, flow a2a883a) reads, in the stage's own extraction, setup
+-0.130 ns on two endpoints (from -1.082 ns after routing), hold +0.075 ns, no
+slew miss, one SRAM output pin 0.01 pF over its capacitance limit, the worst
+clock pin at 0.107 ns at slow, and 3 antenna nets (from 224). That layout has
+not been through a sign-off run.
 
 RTL freeze is declared at commit 0f10ec5. From there on an RTL change needs a
 reason from a report, a review finding or a failing test, written in its
-commit. One change followed, for a failing bench run (see *Fragment sender
-specification*, RTL freeze). The outline and the pin list are frozen with it
-(see *Fragment sender specification*, Outline). The final drop (`rtx_final`)
-has its RTL, which adds transmit pacing (`rtl/rtx_pacer.sv`,
-`designs/rtx_final.json`, `signoff/rtx_final.toml`). Its layout is not
-started.
+commit. Five changes followed (see *Fragment sender specification*, RTL
+freeze): the grant order for a registered NAK, the connection-field clock gate
+enables, the priority flag rule (two forms) and the registered credit limit.
+The outline and the pin list are frozen with it (see *Fragment sender
+specification*, Outline).
+
+The final drop (`rtx_final`) adds transmit pacing (`rtl/rtx_pacer.sv`) under
+the top parameter `PACING`, which `designs/rtx_final.json` sets through the
+define `RTX_PACING`. Its specification was reviewed (doc/design_review.rst,
+rows 17 to 23), its RTL passes the base's twelve bench runs with pacing at its
+reset values, and `make base-equivalence` proves the base built from the shared
+sources equivalent to the RTL before pacing. The final has no pacing bench
+runs yet and no layout beyond global placement.
 
 ## Targets and results
 
@@ -38,6 +49,9 @@ started.
 |---|---|---|---|---|
 | core clock 120 MHz, routed, slow corner, 5% OCV | no negative slack | setup -0.175 ns (11 endpoints, TNS -0.90 ns) | runs/signoff_balance.rst | RTL ecdc75a, flow 5f5682e |
 | hold, fast corner | no negative slack | +0.011 ns | runs/signoff_balance.rst | RTL ecdc75a, flow 5f5682e |
+| core clock and hold after the ECO stage (stage's own extraction, no sign-off run) | no negative slack | setup -0.130 ns (2 endpoints, TNS -0.153 ns), hold +0.075 ns | runs/eco.rst | RTL eaa46cd, flow a2a883a |
+| antennas after the ECO stage (flow's check) | clean | 3 nets | runs/eco.rst | RTL eaa46cd, flow a2a883a |
+| base from the shared sources | same logic as before pacing | equivalent to eaa46cd (26,759 cells proven) | make base-equivalence | aaab628 |
 | ingress clock 80 MHz, AXI clock 60 MHz | no negative slack | met in both modes at all corners | runs/signoff_balance.rst | RTL ecdc75a, flow 5f5682e |
 | output hold on `pkt_*`, port register skew | no negative slack, 0.5 ns | both met (port skew 0.458 ns) | runs/signoff_balance.rst | RTL ecdc75a, flow 5f5682e |
 | utilization, base | 51% at RTL freeze | 51.7% routed (0.986 mm2 of cells, 1.202 mm2 of macros, core 4.230 mm2) | runs/signoff_balance.rst | RTL ecdc75a, flow 5f5682e |
@@ -55,9 +69,12 @@ started.
 
 ## Known weaknesses
 
-* No repair runs after detailed routing, so the misses of the routed layout
-  stay. The antenna repair stops on congestion in its incremental global
-  route (GRT-0232) before it places a diode.
+* The ECO stage closes timing and electrical misses by sizing, and in the
+  committed version by buffering too, which has not run yet. Three antenna
+  nets stayed after its last round.
+* `rtx_final` has no pacing bench runs, so its mutants include survivors in
+  the pacing logic (u_csr.pace_write stuck at 0 survived a draw), and the
+  review's covers for rows 17, 18 and 22 are open.
 * The shared sources give `rtx_base` the same logic as before pacing, but the
   flow maps it to a different netlist (36,713 logic cells instead of 36,361),
   so a rebuild of the base from them needs its own sign-off run.
