@@ -167,7 +167,9 @@ move_clock_pins $clock_slew_target
 for {set pass 0} {$pass < 3} {incr pass} {
   puts "eco: round $round, electrical pass $pass, [upsize_electrical] drivers sized up"
 }
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $eco_setup_margin -skip_last_gasp -skip_buffering -skip_gate_cloning -skip_buffer_removal
+repair_timing -setup -setup_margin $eco_setup_margin -skip_last_gasp
 repair_timing -hold -hold_margin $eco_hold_margin
 
 # ANTENNA DIODES
