@@ -91,6 +91,13 @@ signoff: checks checks-faults check-floorplan-fault build/$(LEVEL)/6_final.gds
 	signoff run $(CONFIG) -j $(THREADS) --record --out build/signoff/$(LEVEL)
 
 -include flow/flow.mk
+
+# Hand-off SDC of each mode
+$(HANDOFF_DIR)/rtx_sender_%.sdc: $(BUILD_DIR)/6_final.odb constraints/rtx_%.sdc $(FUNC_SDC) flow/handoff_sdc.tcl
+	@mkdir -p $(HANDOFF_DIR)
+	$(call run_stage,flow/handoff_sdc.tcl,handoff_$*_sdc,HANDOFF_DIR=$(HANDOFF_DIR) MODE=$*)
+
+handoff: $(HANDOFF_DIR)/rtx_sender_func.sdc $(HANDOFF_DIR)/rtx_sender_shift.sdc
 -include model/model.mk
 
 # CI
