@@ -16,7 +16,7 @@ CELL_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp
 SRAM_MODELS := $(wildcard $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_*P_512x*_c2_bm_bist.v) \
                $(wildcard $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_*P_core_behavioral*.v)
 
-.PHONY: help lint base-equivalence bench mutants coverage checks checks-faults check-pins check-pins-fault signoff ci
+.PHONY: help lint base-equivalence bench mutants coverage checks checks-faults check-pins check-pins-fault signoff signoff-level release ci
 
 help:
 	@echo "make lint       Verilator lint of the RTL (DESIGN=designs/rtx_final.json for the final)"
@@ -27,7 +27,9 @@ help:
 	@echo "make gds        the flow to the routed GDS"
 	@echo "make handoff    GDS, netlists, abstract, timing models, SPEF and SDC of the routed block"
 	@echo "make checks     the project's own checks on the routed layout and netlist"
-	@echo "make signoff    the project's own checks, then the full sign-off run with its record"
+	@echo "make signoff    both levels to GDS, the project's own checks, then each full sign-off run with its record"
+	@echo "make signoff-level LEVEL=...   the same for one level"
+	@echo "make release    the sign-off run of each level with the release bars"
 	@echo "make model      Murphi models of the retransmit protocol (needs rumur)"
 
 # RTL
@@ -86,9 +88,24 @@ check-pins-fault: $(PIN_REFERENCE) $(PIN_CANDIDATE)
 	fi
 	@grep '^FAIL pin pkt_data\[5\]' build/check_pins_fault.log || { echo "compare_pins failed without naming pkt_data[5]"; tail -5 build/check_pins_fault.log; exit 1; }
 
-# The full run needs the routed database and GDS that signoff/$(LEVEL).toml names.
-signoff: checks checks-faults check-floorplan-fault build/$(LEVEL)/6_final.gds
+# SIGN-OFF AND RELEASE
+# Both levels, the base first, since the final's pin comparison reads the base's routed layout. A
+# level that ends open or failed does not stop the other's run, and make fails at the end.
+signoff:
+	status=0; \
+	$(MAKE) signoff-level LEVEL=rtx_base || status=1; \
+	$(MAKE) signoff-level LEVEL=rtx_final || status=1; \
+	exit $$status
+
+# The full run of one level needs the routed database and GDS that signoff/$(LEVEL).toml names.
+signoff-level: checks checks-faults check-floorplan-fault build/$(LEVEL)/6_final.gds $(if $(filter rtx_final,$(LEVEL)),check-pins check-pins-fault)
 	signoff run $(CONFIG) -j $(THREADS) --record --out build/signoff/$(LEVEL)
+
+release:
+	status=0; \
+	signoff run signoff/rtx_base.toml --release -j $(THREADS) --out build/signoff/release_rtx_base || status=1; \
+	signoff run signoff/rtx_final.toml --release -j $(THREADS) --out build/signoff/release_rtx_final || status=1; \
+	exit $$status
 
 -include flow/flow.mk
 
