@@ -16,7 +16,7 @@ CELL_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp
 SRAM_MODELS := $(wildcard $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_*P_512x*_c2_bm_bist.v) \
                $(wildcard $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_*P_core_behavioral*.v)
 
-.PHONY: help lint base-equivalence bench mutants coverage checks checks-faults check-pins check-pins-fault signoff signoff-level release ci
+.PHONY: help lint base-equivalence bench mutants coverage checks checks-faults check-pins check-pins-fault check-utilization-fault signoff signoff-level release ci
 
 help:
 	@echo "make lint       Verilator lint of the RTL (DESIGN=designs/rtx_final.json for the final)"
@@ -88,6 +88,17 @@ check-pins-fault: $(PIN_REFERENCE) $(PIN_CANDIDATE)
 	fi
 	@grep '^FAIL pin pkt_data\[5\]' build/check_pins_fault.log || { echo "compare_pins failed without naming pkt_data[5]"; tail -5 build/check_pins_fault.log; exit 1; }
 
+# Five points of core area added to the routed layout must fail the utilization ceiling.
+check-utilization-fault: build/$(LEVEL)/$(CHECK_STAGE).odb
+	@mkdir -p build/$(LEVEL)/floorplan_faults
+	CHECK_SOURCE_ODB=$< CHECK_ODB=build/$(LEVEL)/floorplan_faults/utilization.odb MUTATION=utilization \
+	  openroad -no_init -no_splash -exit tests/cases/floorplan/mutate.tcl > build/$(LEVEL)/floorplan_faults/utilization_mutate.log 2>&1
+	@if CHECK_ODB=build/$(LEVEL)/floorplan_faults/utilization.odb openroad -no_init -no_splash -exit scripts/check_floorplan.tcl \
+	    > build/$(LEVEL)/floorplan_faults/utilization.log 2>&1; then \
+	  echo "check_floorplan passed with five points of utilization added"; exit 1; \
+	fi
+	@grep '^FAIL utilization' build/$(LEVEL)/floorplan_faults/utilization.log || { echo "check_floorplan failed without FAIL utilization"; tail -5 build/$(LEVEL)/floorplan_faults/utilization.log; exit 1; }
+
 # SIGN-OFF AND RELEASE
 # Both levels, the base first, since the final's pin comparison reads the base's routed layout. A
 # level that ends open or failed does not stop the other's run, and make fails at the end.
@@ -98,7 +109,7 @@ signoff:
 	exit $$status
 
 # The full run of one level needs the routed database and GDS that signoff/$(LEVEL).toml names.
-signoff-level: checks checks-faults check-floorplan-fault build/$(LEVEL)/6_final.gds $(if $(filter rtx_final,$(LEVEL)),check-pins check-pins-fault)
+signoff-level: checks checks-faults check-floorplan-fault check-utilization-fault build/$(LEVEL)/6_final.gds $(if $(filter rtx_final,$(LEVEL)),check-pins check-pins-fault)
 	signoff run $(CONFIG) -j $(THREADS) --record --out build/signoff/$(LEVEL)
 
 release:

@@ -18,9 +18,10 @@ proc um {value} {
   return [format %.2f [expr {$value / double($dbu)}]]
 }
 
-# Utilization stays at 51% until RTL freeze, when the outline is set from the routed base.
+# The outline was set at RTL freeze for 51%, and the final drop must fit it at 55% at most.
 set utilization_target 51.0
 set utilization_tolerance 5.0
+set utilization_ceiling 55.0
 
 # ROUTING LAYERS
 report settings/signal_layers [expr {$signal_layers eq {Metal1 Metal5}}] "signals on [join $signal_layers -] in $settings"
@@ -83,10 +84,11 @@ foreach inst [$block getInsts] {
   }
 }
 set utilization [expr {100.0 * ($cell_area + $macro_area) / (double([$core dx]) * [$core dy])}]
-report utilization [expr {abs($utilization - $utilization_target) <= $utilization_tolerance}] \
-  [format "%.1f%% (cells %.3f mm2, macros %.3f mm2, core %.3f mm2), target %.0f%% +/- %.0f" $utilization \
+report utilization [expr {$utilization >= $utilization_target - $utilization_tolerance && $utilization <= $utilization_ceiling}] \
+  [format "%.1f%% (cells %.3f mm2, macros %.3f mm2, core %.3f mm2), %.0f%% to %.0f%%" $utilization \
     [expr {$cell_area / $dbu / $dbu / 1e6}] [expr {$macro_area / $dbu / $dbu / 1e6}] \
-    [expr {double([$core dx]) * [$core dy] / $dbu / $dbu / 1e6}] $utilization_target $utilization_tolerance]
+    [expr {double([$core dx]) * [$core dy] / $dbu / $dbu / 1e6}] \
+    [expr {$utilization_target - $utilization_tolerance}] $utilization_ceiling]
 
 # MACRO STACK
 set banks {}
