@@ -68,20 +68,23 @@
     "inc": [
       "tb"
     ],
+    "defines": [
+      "RTX_PACING"
+    ],
     "data": [],
     "seconds": 6,
     "plusargs": [
       "+test=workload +seed=1",
-      "+test=nak +seed=3",
-      "+test=acks +seed=4",
+      "+test=nak +seed=3 +pace=nak",
+      "+test=acks +seed=4 +pace=hol",
       "+test=timeout +seed=5",
-      "+test=ring +seed=6",
-      "+test=csr +seed=7",
+      "+test=ring +seed=6 +pace=spacing",
+      "+test=csr +seed=7 +pace=registers",
       "+test=reset_ingress +seed=8",
-      "+test=reset_core +seed=9",
+      "+test=reset_core +seed=9 +pace=reset",
       "+test=reset_all +seed=3 +verilator+rand+reset+2 +verilator+seed+3",
-      "+test=mix +seed=11",
-      "+test=all_qps +seed=11",
+      "+test=mix +seed=11 +pace=mix",
+      "+test=all_qps +seed=11 +pace=writes",
       "+test=priority +seed=12"
     ]
   },

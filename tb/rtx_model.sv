@@ -56,6 +56,18 @@ package rtx_model_pkg;
   localparam int QP_CREDIT_LIMIT    = 'h34;
   localparam int QP_RING_OFFSET     = 'h38;
 
+`ifdef RTX_PACING
+  // PACING REGISTERS
+  localparam int REG_PACE_RATE  = 'h080;
+  localparam int REG_PACE_BURST = 'h084;
+  localparam int PACE_STRIDE    = 8;
+  localparam int PACE_RATE      = 0;
+  localparam int PACE_BURST     = 1;
+  localparam int RATE_MASK      = 'h1FF;
+  localparam int BURST_MASK     = 'hFFF;
+  localparam int BUCKET_FLOOR   = -262144;    // -1,024 words in 1/256 word
+`endif
+
   // COUNTERS
   localparam int COUNT_DISCARDED  = 0;
   localparam int COUNT_UNKNOWN_QP = 1;
@@ -295,6 +307,15 @@ package rtx_model_pkg;
     int          packets_done;
     int          acks_ignored;
     int          naks_ignored;
+`ifdef RTX_PACING
+    int          rate;                // RATE and BURST held in the cycle
+    int          burst;
+    int          bucket_low;          // bucket held in the cycle, in 1/256 word
+    int          bucket_high;
+    int          charge;              // words of the packet granted at the edge before
+    int          charge_due;          // and two edges before, which the update takes
+    int          pace_done;           // pacing writes applied
+`endif
   } qp_state_t;
 
   typedef struct {
@@ -308,7 +329,19 @@ package rtx_model_pkg;
     longint      grant_low;
     longint      grant_high;
     logic [23:0] psn;
+    int          words;
   } qp_packet_t;
+
+`ifdef RTX_PACING
+  // A pacing write is first held in one cycle from first_edge to last_edge, so
+  // the model steps from first_edge on may already use the new value.
+  typedef struct {
+    longint      first_edge;
+    longint      last_edge;
+    int          field;
+    int          value;
+  } qp_pace_write_t;
+`endif
 
   typedef struct {
     longint      edge_low;
@@ -336,6 +369,10 @@ package rtx_model_pkg;
     int          timeout_low;
     int          timeout_high;
     int          retry_limit;
+`ifdef RTX_PACING
+    qp_pace_write_t pace_writes [$];
+    int          pace_base;
+`endif
 
     function new(int index);
       this.index = index;
@@ -350,6 +387,10 @@ package rtx_model_pkg;
       candidates = {state};
       packets = {};
       packets_base = 0;
+`ifdef RTX_PACING
+      pace_writes = {};
+      pace_base = 0;
+`endif
     endfunction
 
     function void set_timer(logic [31:0] timer);
@@ -380,13 +421,48 @@ package rtx_model_pkg;
         end
     endfunction
 
-    function void add_packet(longint grant_low, longint grant_high, logic [23:0] psn);
+    function void add_packet(longint grant_low, longint grant_high, logic [23:0] psn, int words = 0);
       qp_packet_t packet;
       packet.grant_low = grant_low;
       packet.grant_high = grant_high;
       packet.psn = psn;
+      packet.words = words;
       packets.push_back(packet);
     endfunction
+
+`ifdef RTX_PACING
+    function void add_pace_write(longint first_edge, longint last_edge, int field, int value);
+      qp_pace_write_t write;
+      write.first_edge = first_edge;
+      write.last_edge = last_edge;
+      write.field = field;
+      write.value = value;
+      pace_writes.push_back(write);
+    endfunction
+
+    // Fresh data passes the bucket test in some (possible) or every (sure) value of the bucket.
+    static function bit pace_possible(qp_state_t state);
+      return state.rate == 0 || state.bucket_high >= 0;
+    endfunction
+
+    static function bit pace_sure(qp_state_t state);
+      return state.rate == 0 || state.bucket_low >= 0;
+    endfunction
+
+    // Bucket after the edge that ends the cycle, from the values held in it.
+    static function int bucket_update(int bucket, int rate, int burst, int charge);
+      int value;
+      if (rate == 0)
+        return 256 * burst;
+      value = bucket + rate;
+      if (value > 256 * burst)
+        value = 256 * burst;
+      value -= 256 * charge;
+      if (value < BUCKET_FLOOR)
+        value = BUCKET_FLOOR;
+      return value;
+    endfunction
+`endif
 
     function void add_read(longint edge_low, longint edge_high, int offset, logic [31:0] value);
       qp_read_t read;
@@ -454,7 +530,7 @@ package rtx_model_pkg;
 
     // Successor states of one candidate at cycle t.
     function void successors(qp_state_t state, bit has_word, qp_event_t word, bit timeout, bit grant,
-                             logic [23:0] psn, longint t);
+                             logic [23:0] psn, int words, longint t);
       qp_state_t after;
       qp_state_t granted;
       bit        taken_ack;
@@ -471,6 +547,12 @@ package rtx_model_pkg;
       rewind = 0;
       from_nak_possible = 0;
       target = 0;
+`ifdef RTX_PACING
+      after.bucket_low = bucket_update(state.bucket_low, state.rate, state.burst, state.charge_due);
+      after.bucket_high = bucket_update(state.bucket_high, state.rate, state.burst, state.charge_due);
+      after.charge_due = state.charge;
+      after.charge = 0;
+`endif
 
       if (!timeout && running(state) && timeout_high > 0) begin
         if (t - timeout_high + 1 > after.restart_low)
@@ -552,6 +634,9 @@ package rtx_model_pkg;
       end
 
       // GRANT FROM THE STATE AT THE START OF THE CYCLE
+`ifdef RTX_PACING
+      after.charge = words;
+`endif
       if (state.enabled && !state.stopped) begin
         granted = after;
         if (state.next != state.limit) begin
@@ -559,7 +644,16 @@ package rtx_model_pkg;
             granted.next = rewind ? target : state.next + 1;
             finish_grant(state, granted, taken_ack, word, t);
           end
-        end else if (fresh_allowed(state) && psn == state.limit) begin
+        end else if (fresh_allowed(state) && psn == state.limit
+`ifdef RTX_PACING
+                     && pace_possible(state)
+`endif
+                     ) begin
+`ifdef RTX_PACING
+          // the grant shows that the bucket held 0 or more
+          if (state.rate != 0 && state.bucket_low < 0)
+            granted = raise_bucket(granted, state);
+`endif
           granted.limit = state.limit + 1;
           granted.next = rewind ? target : state.limit + 1;
           finish_grant(state, granted, taken_ack, word, t);
@@ -576,6 +670,13 @@ package rtx_model_pkg;
       end
     endfunction
 
+`ifdef RTX_PACING
+    static function qp_state_t raise_bucket(qp_state_t granted, qp_state_t state);
+      granted.bucket_low = bucket_update(0, state.rate, state.burst, state.charge_due);
+      return granted;
+    endfunction
+
+`endif
     function void finish_grant(qp_state_t previous, qp_state_t granted, bit taken_ack, qp_event_t word,
                                longint t);
       granted.packets_done++;
@@ -593,6 +694,10 @@ package rtx_model_pkg;
              a.fatal == b.fatal && a.code == b.code && a.oldest == b.oldest && a.next == b.next &&
              a.limit == b.limit && a.credit == b.credit && a.unlimited == b.unlimited &&
              a.retries == b.retries && a.packets_done == b.packets_done &&
+`ifdef RTX_PACING
+             a.rate == b.rate && a.burst == b.burst && a.charge == b.charge && a.charge_due == b.charge_due &&
+             a.pace_done == b.pace_done &&
+`endif
              a.acks_ignored == b.acks_ignored && a.naks_ignored == b.naks_ignored;
     endfunction
 
@@ -603,6 +708,12 @@ package rtx_model_pkg;
             next_candidates[index].restart_low = state.restart_low;
           if (state.restart_high > next_candidates[index].restart_high)
             next_candidates[index].restart_high = state.restart_high;
+`ifdef RTX_PACING
+          if (state.bucket_low < next_candidates[index].bucket_low)
+            next_candidates[index].bucket_low = state.bucket_low;
+          if (state.bucket_high > next_candidates[index].bucket_high)
+            next_candidates[index].bucket_high = state.bucket_high;
+`endif
           return;
         end
       end
@@ -622,6 +733,11 @@ package rtx_model_pkg;
                                 candidates[index].unlimited ? "u" : "", candidates[index].retries,
                                 candidates[index].packets_done, candidates[index].restart_low,
                                 candidates[index].restart_high)};
+`ifdef RTX_PACING
+        text = {text, $sformatf(" [rate %0d burst %0d bucket %0d..%0d charges %0d %0d writes %0d]", candidates[index].rate,
+                                candidates[index].burst, candidates[index].bucket_low, candidates[index].bucket_high,
+                                candidates[index].charge, candidates[index].charge_due, candidates[index].pace_done)};
+`endif
       end
       return text;
     endfunction
@@ -680,14 +796,32 @@ package rtx_model_pkg;
                 candidates[index].retries = 0;
                 candidates[index].acks_ignored = 0;
                 candidates[index].naks_ignored = 0;
+`ifdef RTX_PACING
+                candidates[index].rate = 0;
+                candidates[index].burst = 0;
+                candidates[index].bucket_low = 0;
+                candidates[index].bucket_high = 0;
+                candidates[index].charge = 0;
+                candidates[index].charge_due = 0;
+                candidates[index].pace_done = 0;
+`endif
               end
               default: ;
             endcase
           end
         end
+`ifdef RTX_PACING
+        if (events[0].kind == EVENT_RESET) begin
+          pace_writes = {};
+          pace_base = 0;
+        end
+`endif
         events.pop_front();
       end
 
+`ifdef RTX_PACING
+      apply_pace_writes(t);
+`endif
       foreach (candidates[index]) begin
         state = candidates[index];
         packet_index = state.packets_done - packets_base;
@@ -707,7 +841,8 @@ package rtx_model_pkg;
               continue;
             produced = {};
             successors(state, has_word, word, timeout[0], grant[0],
-                       have_packet ? packets[packet_index].psn : 24'h0, t);
+                       have_packet ? packets[packet_index].psn : 24'h0,
+                       have_packet ? packets[packet_index].words : 0, t);
             foreach (produced[produced_index])
               merge(produced[produced_index]);
           end
@@ -749,6 +884,16 @@ package rtx_model_pkg;
           packets.pop_front();
           packets_base++;
         end
+`ifdef RTX_PACING
+        lowest = candidates[0].pace_done;
+        foreach (candidates[index])
+          if (candidates[index].pace_done < lowest)
+            lowest = candidates[index].pace_done;
+        while (pace_base < lowest) begin
+          pace_writes.pop_front();
+          pace_base++;
+        end
+`endif
       end
 
       // Register reads whose window covers t.
@@ -760,6 +905,39 @@ package rtx_model_pkg;
       end
     endfunction
 
+`ifdef RTX_PACING
+    // A pacing write whose window covers t is either in force in the cycle or
+    // not yet, and it is in force from its last edge on.
+    function void apply_pace_writes(longint t);
+      qp_state_t expanded [$];
+      qp_state_t state;
+      int        position;
+      foreach (candidates[index]) begin
+        state = candidates[index];
+        position = state.pace_done - pace_base;
+        if (position < pace_writes.size() && pace_writes[position].first_edge <= t) begin
+          if (t < pace_writes[position].last_edge)
+            expanded.push_back(state);
+          if (pace_writes[position].field == PACE_RATE)
+            state.rate = pace_writes[position].value;
+          else
+            state.burst = pace_writes[position].value;
+          state.pace_done++;
+        end
+        expanded.push_back(state);
+      end
+      candidates = expanded;
+    endfunction
+
+    function bit pace_write_open(longint t);
+      foreach (candidates[index])
+        if (candidates[index].pace_done - pace_base < pace_writes.size() &&
+            pace_writes[candidates[index].pace_done - pace_base].first_edge <= t)
+          return 1;
+      return 0;
+    endfunction
+
+`endif
     // Reads whose window has closed: returns a message for the first mismatch.
     function string close_reads(longint t);
       string message;
@@ -794,8 +972,16 @@ package rtx_model_pkg;
     function bit surely_fresh();
       if (broken)
         return 0;
+`ifdef RTX_PACING
+      if (pace_write_open(model_edge + 1))
+        return 0;
+`endif
       foreach (candidates[index])
-        if (!candidates[index].enabled || candidates[index].stopped || !fresh_allowed(candidates[index]))
+        if (!candidates[index].enabled || candidates[index].stopped || !fresh_allowed(candidates[index])
+`ifdef RTX_PACING
+            || !pace_sure(candidates[index])
+`endif
+            )
           return 0;
       return 1;
     endfunction
@@ -840,6 +1026,11 @@ package rtx_model_pkg;
     logic [31:0] timer;
     qp_config_t  qp_config [MAX_QP];
     bit          enabled [MAX_QP];
+`ifdef RTX_PACING
+    int          pace_rate [MAX_QP];
+    int          pace_burst [MAX_QP];
+    longint      write_taken;        // edge at which the block took the write's address and data
+`endif
 
     // FRAGMENTS
     rtx_fragment fragments [$];
@@ -895,6 +1086,10 @@ package rtx_model_pkg;
       for (int qp = 0; qp < num_qp; qp++) begin
         qp_config[qp] = '0;
         enabled[qp] = 0;
+`ifdef RTX_PACING
+        pace_rate[qp] = 0;
+        pace_burst[qp] = 0;
+`endif
         clear_content(qp, 0);
         qps[qp].set_timer(timer);
         qps[qp].add_event(cycle, EVENT_RESET, 0, 0);
@@ -930,6 +1125,21 @@ package rtx_model_pkg;
         any_enabled |= enabled[index];
       if (strobe != 4'hF)
         return 2;
+`ifdef RTX_PACING
+      if (address >= REG_PACE_RATE && address < REG_PACE_RATE + PACE_STRIDE * num_qp && address % 4 == 0) begin
+        // The value is held from the second edge after the one that took the write,
+        // and at the latest in the cycle before the response is seen.
+        qp = (address - REG_PACE_RATE) / PACE_STRIDE;
+        if (address % PACE_STRIDE == 0) begin
+          pace_rate[qp] = data & RATE_MASK;
+          qps[qp].add_pace_write(write_taken + 2, cycle - 1, PACE_RATE, data & RATE_MASK);
+        end else begin
+          pace_burst[qp] = data & BURST_MASK;
+          qps[qp].add_pace_write(write_taken + 2, cycle - 1, PACE_BURST, data & BURST_MASK);
+        end
+        return 0;
+      end
+`endif
       if (address < QP_BASE) begin
         case (address)
           REG_SOURCE_IP: begin
@@ -997,6 +1207,13 @@ package rtx_model_pkg;
       value = 0;
       kind = 0;
       counter = 0;
+`ifdef RTX_PACING
+      if (address >= REG_PACE_RATE && address < REG_PACE_RATE + PACE_STRIDE * num_qp && address % 4 == 0) begin
+        qp = (address - REG_PACE_RATE) / PACE_STRIDE;
+        value = address % PACE_STRIDE == 0 ? pace_rate[qp] : pace_burst[qp];
+        return;
+      end
+`endif
       if (address < QP_BASE) begin
         case (address)
           REG_ID:                   value = 32'h52540100 | num_qp;
@@ -1354,9 +1571,12 @@ package rtx_model_pkg;
     endfunction
 
     // END OF RUN: every fragment accounted for.
+    // A run may account more than once; each pass covers the fragments since the one before.
+    int          accounted;
+
     function void final_accounting(bit expect_all_delivered);
       retire_discards();
-      foreach (fragments[index]) begin
+      for (int index = accounted; index < fragments.size(); index++) begin
         rtx_fragment fragment;
         fragment = fragments[index];
         if (fragment.status == FRAGMENT_QUEUED && expect_all_delivered)
@@ -1366,6 +1586,7 @@ package rtx_model_pkg;
           error($sformatf("fragment %0d: %0d bytes sent, %0d taken by the responder", fragment.id,
                           fragment.position, fragment.accepted_bytes));
       end
+      accounted = fragments.size();
     endfunction
   endclass
 

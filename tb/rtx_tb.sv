@@ -323,6 +323,8 @@ module rtx_tb;
   // AXI4-LITE MASTER
   // ==========================================================================
   longint axi_timeout_cycles = 400;
+  longint axi_write_taken;          // edge that took the address and data of the last write
+  bit     axi_write_open;           // taken and not yet answered
 
   task automatic axi_idle();
     s_axi_awvalid <= #(DRIVE_DELAY) 1'b0;
@@ -338,11 +340,13 @@ module rtx_tb;
                            output longint response_cycle);
     bit     address_done;
     bit     data_done;
+    bit     taken;
     longint start;
     done = 0;
     response = -1;
     address_done = 0;
     data_done = 0;
+    taken = 0;
     start = core_cycle;
     s_axi_awaddr <= #(DRIVE_DELAY) 12'(address);
     s_axi_wdata <= #(DRIVE_DELAY) data;
@@ -356,6 +360,7 @@ module rtx_tb;
         s_axi_awvalid <= #(DRIVE_DELAY) 1'b0;
         s_axi_wvalid <= #(DRIVE_DELAY) 1'b0;
         s_axi_bready <= #(DRIVE_DELAY) 1'b0;
+        axi_write_open = 0;
         return;
       end
       if (awvalid_s && awready_s) begin
@@ -370,17 +375,24 @@ module rtx_tb;
         if (!address_done && order == 2)
           s_axi_awvalid <= #(DRIVE_DELAY) 1'b1;
       end
+      if (address_done && data_done && !taken) begin
+        taken = 1;
+        axi_write_taken = core_cycle;
+        axi_write_open = 1;
+      end
       if (bvalid_s && bready_s) begin
         if (!(address_done && data_done))
           fail($sformatf("AXI write response at 0x%03x before address and data were taken", address));
         response = bresp_s;
         response_cycle = core_cycle;
+        axi_write_open = 0;
         s_axi_bready <= #(DRIVE_DELAY) 1'b0;
         done = 1;
         return;
       end
       if (core_cycle - start > axi_timeout_cycles) begin
         fail($sformatf("AXI write to 0x%03x got no response", address));
+        axi_write_open = 0;
         axi_idle();
         return;
       end
@@ -442,6 +454,11 @@ module rtx_tb;
     axi_write(address, data, strobe, order, response, done, cycle);
     if (!done)
       return;
+`ifdef RTX_PACING
+    model.write_taken = axi_write_taken;
+    if (response == 0 && address >= REG_PACE_RATE && address < REG_PACE_RATE + PACE_STRIDE * model.num_qp)
+      pace_log_write(address, data, axi_write_taken, cycle);
+`endif
     expected = model.write_register(address, data, strobe, cycle);
     if (response != expected)
       fail($sformatf("write 0x%08x to 0x%03x (strobe %h): response %0d, expected %0d", data, address, strobe,
@@ -549,6 +566,7 @@ module rtx_tb;
   logic [23:0] log_psn [$];
   longint      log_grant_low [$];
   longint      log_epoch [$];
+  bit          log_fresh [$];
   bit          ready_low_log [$];
   bit          can_send_log [$];
   longint      pulse_log [$];
@@ -658,6 +676,15 @@ module rtx_tb;
     end
   endfunction
 
+  // Words of a packet on pkt_* from the IPv4 total length in its first word.
+  function automatic int packet_words(logic [63:0] first_word);
+    int payload;
+    payload = int'(first_word[47:32]) - 60;
+    if (payload < 0)
+      payload = 0;
+    return 8 + payload / 8;
+  endfunction
+
   function automatic int qp_of_remote(logic [23:0] remote);
     for (int qp = 0; qp < model.num_qp; qp++)
       if (model.enabled[qp] && model.qp_config[qp].remote_qpn[23:0] == remote)
@@ -692,6 +719,7 @@ module rtx_tb;
     log_psn.push_back(psn);
     log_grant_low.push_back(rx_grant_low);
     log_epoch.push_back(epoch);
+    log_fresh.push_back(fresh);
     mac_held++;
     if (mac_held > LINK_BUFFERS)
       fail($sformatf("MAC holds %0d packets, more than its %0d buffers", mac_held, LINK_BUFFERS));
@@ -770,7 +798,8 @@ module rtx_tb;
         if (rx_words.size() == 5) begin
           rx_qp = qp_of_remote(pkt_data_s[55:32]);
           if (rx_qp >= 0)
-            model.qps[rx_qp].add_packet(rx_grant_low, rx_first - GRANT_LEAD, pkt_data_s[23:0]);
+            model.qps[rx_qp].add_packet(rx_grant_low, rx_first - GRANT_LEAD, pkt_data_s[23:0],
+                                        packet_words(rx_words[0]));
         end
         if (pkt_last_s === 1'b1) begin
           rx_active = 0;
@@ -861,6 +890,12 @@ module rtx_tb;
 
   // Step the model to cycle limit, noting at each cycle whether some QP surely could send.
   function automatic void advance_model(longint limit);
+`ifdef RTX_PACING
+    // A pacing write may land from the second edge after it was taken, and
+    // the model learns of it only at the response.
+    if (axi_write_open && limit > axi_write_taken + 1)
+      limit = axi_write_taken + 1;
+`endif
     while (model_cycle < limit) begin
       model_cycle++;
       while (can_send_log.size() < model_cycle)

@@ -759,6 +759,7 @@
     reset_pulse(4, 200.0);
     write_register(REG_TIMER, timer_value(100, 200, 7), 4'hF, 0);
     finish_traffic();
+    pace_register_map();
   endtask
 
   // ==========================================================================
@@ -1036,6 +1037,7 @@
   endtask
 
   `include "rtx_tests_more.svh"
+  `include "rtx_tests_pacing.svh"
 
   // ==========================================================================
   // DISPATCH
@@ -1057,4 +1059,8 @@
       "mix":           test_mix();
       default:         fail($sformatf("unknown test %s", test_name));
     endcase
+`ifdef RTX_PACING
+    if ($value$plusargs("pace=%s", pace_name))
+      run_pacing(pace_name);
+`endif
   endtask
