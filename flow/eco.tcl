@@ -1,0 +1,249 @@
+source flow/common.tcl
+source flow/settings.tcl
+source flow/clock_balance.tcl
+source flow/eco_common.tcl
+set round $::env(ECO_ROUND)
+read_db $build_dir/eco/round_$round.odb
+set ::clock_tree_built 1
+source flow/rc.tcl
+set_dont_use $::env(DONT_USE_CELLS)
+set block [ord::get_db_block]
+read_corner_spefs $build_dir/eco/round_$round.spef
+
+# The router leaves its pin access points in the database. With them, the global router saw the
+# routed block as congested (FastRoute stopped on GRT-0232, CUGR overflowed by 1,327 on a placement
+# that routes clean without them), and a repair trial that kept them stood at 538,273 router
+# violations. The router computes them again where it needs them.
+proc clear_access_points {} {
+  set block [ord::get_db_block]
+  foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] { $iterm clearPrefAccessPoints }
+  }
+  foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+      foreach mterm [$master getMTerms] {
+        foreach mpin [$mterm getMPins] { $mpin clearPinAccess 0 }
+      }
+    }
+  }
+  foreach bterm [$block getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      foreach point [$bpin getAccessPoints] { odb::dbAccessPoint_destroy $point }
+    }
+  }
+}
+
+# Pins and positions of each net, to find the nets that a round touches.
+proc net_signatures {} {
+  set signatures {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} continue
+    set pins {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    }
+    dict set signatures [$net getName] [lsort $pins]
+  }
+  return $signatures
+}
+
+# A register clock pin over the target hangs on a tree net far from it (the worst, 0.22 ns at slow
+# in the freeze layout, sat 430 um from its driver on a net above the leaves). It moves to the
+# nearest leaf net of the same tree with room, since leaf arrivals lie within the leaf tolerance.
+proc move_clock_pins {target} {
+  lassign [clock_pin_slews $target] worst over
+  foreach pin $over {
+    set net [sta::sta_to_db_net [$pin net]]
+    if {![regexp {_clk_[a-z]+(_regs)?$} [$net getName] suffix]} continue
+    set sink [sta::sta_to_db_pin $pin]
+    lassign [[$sink getInst] getLocation] sink_x sink_y
+    set best ""
+    set best_length 1e18
+    foreach candidate [[ord::get_db_block] getNets] {
+      if {![string match clknet_leaf_*$suffix [$candidate getName]] || $candidate eq $net} continue
+      if {[llength [balance_loads $candidate]] >= 8} continue
+      lassign [[[balance_driver $candidate] getInst] getLocation] x y
+      set length [expr {abs($x - $sink_x) + abs($y - $sink_y)}]
+      if {$length < $best_length} {
+        set best_length $length
+        set best $candidate
+      }
+    }
+    if {$best eq ""} continue
+    puts "eco: clock pin [get_full_name $pin] moves to [$best getName]"
+    $sink disconnect
+    $sink connect $best
+    lappend ::spanned [$best getName]
+  }
+}
+
+proc add_diodes {pins round} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster sg13g2_antennanp]
+  set count 0
+  foreach pin_name $pins {
+    regexp {^(.*)/([^/]+)$} $pin_name -> inst_name term_name
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} { error "antenna report names $pin_name, which is not in the block" }
+    set iterm [$inst findITerm $term_name]
+    set diode [odb::dbInst_create $block $master eco_diode_${round}_$count]
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} { error "$pin_name has no shape to place a diode at" }
+    $diode setLocation $x $y
+    $diode setPlacementStatus PLACED
+    [$diode findITerm A] connect [$iterm getNet]
+    incr count
+  }
+  return $count
+}
+
+# The slew and capacitance misses left after routing are on long nets from small drivers (band-to-spine
+# nets from sg13g2_sdfrbpq_1 capture flops). Each driver is sized up one step in its family, which
+# needs no new net.
+proc upsize_electrical {} {
+  set block [ord::get_db_block]
+  sta::redirect_string_begin
+  report_check_types -max_slew -max_capacitance -violators
+  set text [sta::redirect_string_end]
+  set drivers {}
+  foreach line [split $text \n] {
+    if {![regexp {^(\S+)/(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> inst_name term_name]} continue
+    set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]]
+    if {$inst eq "NULL"} { error "no instance $inst_name in the block" }
+    set net [[$inst findITerm $term_name] getNet]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { dict set drivers [$iterm getInst] 1 }
+    }
+  }
+  set sized 0
+  foreach inst [dict keys $drivers] {
+    if {![regexp {^(.*_)(\d+)$} [[$inst getMaster] getName] -> family strength]} continue
+    foreach step {2 4 8 16} {
+      set master [[ord::get_db] findMaster $family[expr {$strength * $step}]]
+      if {$master ne "NULL"} {
+        $inst swapMaster $master
+        incr sized
+        break
+      }
+    }
+  }
+  return $sized
+}
+
+# REPAIR
+# Only new and resized cells may move, and only the nets whose pins change are routed again, so the
+# rest keeps the wires whose parasitics the repair read.
+clear_access_points
+remove_fillers
+set kept {}
+foreach inst [$block getInsts] {
+  dict set kept [$inst getName] [list [[$inst getMaster] getName] [$inst getPlacementStatus]]
+}
+set before [net_signatures]
+set guides {}
+foreach net [$block getNets] {
+  set saved {}
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    lappend saved [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$guide isCongested]]
+  }
+  dict set guides [$net getName] $saved
+}
+set pin_net {}
+dict for {name pins} $before {
+  foreach pin $pins { dict set pin_net [lindex $pin 0]/[lindex $pin 1] $name }
+}
+
+# The resizer's edits call the global router, which crashes (signal 11 in addDirtyNet) unless its
+# incremental mode is open. The mode is opened and never closed, since no global route follows.
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+global_route -start_incremental
+
+set eco_setup_margin 0.05
+set eco_hold_margin 0.05
+set spanned {}
+move_clock_pins $clock_slew_target
+for {set pass 0} {$pass < 3} {incr pass} {
+  puts "eco: round $round, electrical pass $pass, [upsize_electrical] drivers sized up"
+}
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+repair_timing -setup -setup_margin $eco_setup_margin -skip_last_gasp -skip_buffering -skip_gate_cloning -skip_buffer_removal
+repair_timing -setup -setup_margin $eco_setup_margin -skip_last_gasp
+repair_timing -hold -hold_margin $eco_hold_margin
+
+# ANTENNA DIODES
+# repair_antennas reroutes through FastRoute's incremental route, which stopped on congestion here
+# (GRT-0232). A diode is placed at each pin over the ratio in this round's check instead, and its net
+# is routed again below with the others.
+puts "eco: round $round, [add_diodes [antenna_pins $build_dir/eco/antennas_$round.rpt] $round] antenna diodes"
+
+# LEGALISATION
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $kept $name]} continue
+  lassign [dict get $kept $name] master status
+  if {$master eq [[$inst getMaster] getName] && $status eq "PLACED"} { $inst setPlacementStatus LOCKED }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
+}
+check_placement -verbose
+
+# ROUTE OF THE TOUCHED NETS
+set rerouted {}
+dict for {name pins} [net_signatures] {
+  if {[dict exists $before $name] && [dict get $before $name] eq $pins} continue
+  set net [$block findNet $name]
+  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  lappend rerouted $name
+}
+puts "eco: round $round, [llength $rerouted] nets routed again"
+
+# Global routing is not run again. FastRoute reads the routed block as congested where CUGR routed it
+# clean: its incremental route stopped on GRT-0232 in a round of 213 nets, and with congestion
+# allowed the detailed router stood at 165 violations after 15 iterations, and at 45 to 69 with the
+# old guides added. A touched net instead gets the guides of every net that its pins were on before
+# the round, which cover its old path and the cells placed on it.
+foreach name $rerouted {
+  set net [$block findNet $name]
+  set sources {}
+  foreach iterm [$net getITerms] {
+    set key [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    if {[dict exists $pin_net $key]} { dict set sources [dict get $pin_net $key] 1 }
+  }
+  if {[dict exists $guides $name]} { dict set sources $name 1 }
+  $net clearGuides
+  foreach source [dict keys $sources] {
+    foreach entry [dict get $guides $source] {
+      lassign $entry layer via x1 y1 x2 y2 congested
+      odb::dbGuide_create $net $layer $via [odb::Rect box $x1 $y1 $x2 $y2] $congested
+    }
+  }
+
+  # A net that is new, or that took a clock pin from another tree net, may find its old guides
+  # apart (DRT-0218). It also gets the box around its pins, in whole tiles, on Metal2 to Metal4.
+  if {[dict exists $guides $name] && $name ni $spanned} continue
+  set tile [expr {round($gcell_size * [$block getDbUnitsPerMicron])}]
+  set box [$net getTermBBox]
+  set x1 [expr {[$box xMin] / $tile * $tile}]
+  set y1 [expr {[$box yMin] / $tile * $tile}]
+  set x2 [expr {([$box xMax] / $tile + 1) * $tile}]
+  set y2 [expr {([$box yMax] / $tile + 1) * $tile}]
+  foreach {layer_name via_name} {Metal2 Metal3 Metal3 Metal4 Metal4 Metal4} {
+    set tech [$block getTech]
+    odb::dbGuide_create $net [$tech findLayer $layer_name] [$tech findLayer $via_name] [odb::Rect box $x1 $y1 $x2 $y2] 0
+  }
+  if {![llength [$net getGuides]]} { error "net $name has no guide to route in" }
+}
+detailed_route -output_drc $build_dir/reports/6_3_eco_drc_$round.rpt -droute_end_iter 64 -verbose 1
+if {![design_is_routed]} {
+  error "nets are left unrouted"
+}
+
+# FILL
+filler_placement $fill_cells
+check_placement -verbose
+global_connect
+write_db $build_dir/eco/round_[expr {$round + 1}].odb
