@@ -518,8 +518,45 @@
     clear_pacing(qp);
     $display("%s: QP %0d at RATE %0d BURST %0d, %0d packets of %0d bytes, first words apart:%s", name, qp, rate,
              burst, count, length, grant_gaps(qp, first));
+    if ((burst & BURST_MASK) == 0)
+      check_exact_spacing(qp, first, rate & RATE_MASK, name);
     check_pace_timing(qp, start, core_cycle, name);
   endtask
+
+  // At BURST 0 a backlogged QP is granted max(W, 3 + ceil(256 x W / RATE))
+  // edges after its earlier grant. A pair is judged only when nothing else was
+  // sent between the two packets and the later one's data was in the FIFO by then.
+  function automatic void check_exact_spacing(int qp, int first, int rate, string name);
+    int judged;
+    judged = 0;
+    for (int index = first + 1; index < log_first.size(); index++) begin
+      longint earlier_low;
+      longint earlier_high;
+      longint later_low;
+      longint later_high;
+      longint spacing;
+      if (log_qp[index] != qp || log_qp[index - 1] != qp || !log_fresh[index] || !log_fresh[index - 1])
+        continue;
+      grant_edges(index - 1, earlier_low, earlier_high);
+      grant_edges(index, later_low, later_high);
+      if (earlier_low != earlier_high || later_low != later_high)
+        continue;
+      spacing = 3 + (256 * longint'(log_words[index - 1]) + rate - 1) / rate;
+      if (spacing < log_words[index - 1])
+        spacing = log_words[index - 1];
+      if (fresh_ready(index) > earlier_high + spacing)
+        continue;
+      judged++;
+      if (later_high - earlier_high != spacing)
+        fail($sformatf("%s: QP %0d fresh grants at %0d and %0d are %0d cycles apart, expected exactly %0d (W %0d, RATE %0d, BURST 0)",
+                       name, qp, earlier_high, later_high, later_high - earlier_high, spacing, log_words[index - 1],
+                       rate));
+    end
+    if (judged == 0)
+      fail($sformatf("%s: no pair of QP %0d grants to judge the spacing at BURST 0 on", name, qp));
+    else
+      $display("%s: exact spacing at BURST 0 on %0d pairs", name, judged);
+  endfunction
 
   task automatic pace_spacing();
     pace_setup(TIMER_NONE, 200000);
