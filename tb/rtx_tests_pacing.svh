@@ -134,20 +134,21 @@
             break;
           words += log_words[packets[last]];
           fresh_seen++;
-          cycles = last_low - first_high + 1;
+          // an inexact grant edge is taken at the end of its window that loosens the bound
+          cycles = last_high - first_low + 1;
           checked++;
           if (256 * words > 256 * longint'(burst) + 256 * 136 + (cycles + 2) * rate)
             fail($sformatf("%s: QP %0d sent %0d words in grants %0d..%0d (%0d cycles), over BURST %0d + 136 + (T + 2) x RATE %0d / 256",
-                           phase, qp, words, first_high, last_low, cycles, burst, rate));
+                           phase, qp, words, first_low, last_high, cycles, burst, rate));
           if (fresh_seen == 2 && burst == 0) begin
             longint gap;
             longint least;
-            gap = last_low - first_high;
+            gap = last_high - first_low;
             least = 3 + (256 * longint'(log_words[packets[first]]) + rate - 1) / rate;
             spaced++;
             if (gap < least)
               fail($sformatf("%s: QP %0d fresh grants at %0d and %0d are %0d cycles apart, at BURST 0 and RATE %0d at least %0d after %0d words",
-                             phase, qp, first_high, last_low, gap, rate, least, log_words[packets[first]]));
+                             phase, qp, first_low, last_high, gap, rate, least, log_words[packets[first]]));
           end
         end
       end
@@ -869,6 +870,29 @@
     check_pace_timing(qp, start, core_cycle, $sformatf("BURST 200 to 0, %0d cycles off a grant", offset));
   endtask
 
+  // CONTROL.ENABLE written off and on while the bucket is negative. The
+  // fragment is queued after the enable, since a disabled head QP would have
+  // it discarded.
+  task automatic enable_round(input int qp, input int pause);
+    longint start;
+    int     first;
+    wait_idle();
+    start = core_cycle;
+    first = log_first.size();
+    set_pacing(qp, 'h0010, 0);
+    void'(queue_fragment(qp, 1024, KIND_NORMAL));
+    wait_qp_packets(qp, first, 1, 4000);
+    wait_core(pause);
+    disable_qp(qp);
+    wait_idle();
+    enable_qp(qp);
+    void'(queue_fragment(qp, 1024, KIND_NORMAL));
+    wait_qp_packets(qp, first, 2, 6000);
+    wait_idle();
+    clear_pacing(qp);
+    check_pace_timing(qp, start, core_cycle, $sformatf("ENABLE written %0d cycles after a paced grant", pause));
+  endtask
+
   // RATE set to 0 and back around the grant made from a NAK.
   task automatic replay_write_round(input int qp, input int offset);
     longint start;
@@ -902,6 +926,8 @@
       rate_zero_round((offset + 12) / 3 % model.num_qp, offset);
     for (int offset = -9; offset <= 9; offset += 2)
       burst_drop_round((offset + 9) / 2 % model.num_qp, offset);
+    enable_round(1, 10);
+    enable_round(4, 600);
     responder_auto = 0;
     for (int offset = -18; offset <= 6; offset += 3)
       replay_write_round((offset + 18) / 3 % model.num_qp, offset);
