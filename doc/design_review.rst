@@ -254,9 +254,10 @@ found.
      - The rules on pacing writes hold for grants decided from the write
        response on. A grant decided between the write's handshake and its
        response may use the old or the new value.
-     - A bench run of ``rtx_final`` that writes while the QP is enabled, near
-       grants and replays, and checks the rules from the response on.
-     - open
+     - Bench run ``all_qps`` of ``rtx_final`` with ``+pace=writes``, which
+       writes while the QP is enabled, near grants and replays, and checks
+       the rules from the response on.
+     - passed
    * - 18
      - At ``RATE`` 0x0100 and ``BURST`` 2 a QP sends at line rate but fails
        its test in 134 of 136 cycles, so the throughput figure has no window
@@ -266,9 +267,8 @@ found.
      - For a backlogged QP at ``BURST`` 0, fresh grant edges lie exactly
        max(W, 3 + ceil(256 x W / ``RATE``)) cycles apart (the charge lands two
        edges after the grant edge).
-     - A bench run of ``rtx_final`` that checks the exact spacing at
-       ``BURST`` 0.
-     - open
+     - Bench run ``ring`` of ``rtx_final`` with ``+pace=spacing``.
+     - passed
    * - 19
      - The aggregate bound ``RATE`` / (256 x f) counted f in FIFO words and
        the rate in packet words. A QP paced at 64 with 1,024-byte fragments,
@@ -306,7 +306,7 @@ found.
      - The base's runs apply to the final except for checks of unmapped
        addresses, which take the final's map.
      - Bench run ``csr`` on both levels.
-     - open
+     - passed
    * - 23
      - The reason given for every grant decision seeing the charge before it
        (the segmenter's lead and gap) does not hold for replays or the NAK

@@ -46,3 +46,6 @@ violations. ``eco.rst`` records the ECO stage: its trials on the balance layout
 of RTL eaa46cd through three ECO rounds, whose routed figures are the stage's
 own (no sign-off run was made of it). The overflow of the density trial is
 FastRoute's at the global route stage.
+
+``pacing_bench.rst`` records the pacing bench of ``rtx_final``, its bad
+inputs and its mutants.

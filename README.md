@@ -40,8 +40,9 @@ the top parameter `PACING`, which `designs/rtx_final.json` sets through the
 define `RTX_PACING`. Its specification was reviewed (doc/design_review.rst,
 rows 17 to 23), its RTL passes the base's twelve bench runs with pacing at its
 reset values, and `make base-equivalence` proves the base built from the shared
-sources equivalent to the RTL before pacing. The final has no pacing bench
-runs yet and no layout beyond global placement.
+sources equivalent to the RTL before pacing. Seven of the final's twelve bench
+runs add a pacing phase (runs/pacing_bench.rst), and all twelve pass on both
+levels. The final has no layout beyond global placement.
 
 ## Targets and results
 
@@ -65,6 +66,8 @@ runs yet and no layout beyond global placement.
 | antennas | clean | 237 nets over the ratio | runs/signoff_balance.rst | RTL ecdc75a, flow 5f5682e |
 | coverage | 90% of lines and branches | 99.8% lines, 99.1% branches | runs/signoff_balance.rst | ecdc75a |
 | mutants | 85% and 70% | 96.7% (29 of 30), 90% (18 of 20) | runs/signoff_balance.rst | ba01c2b |
+| pacing bench, `rtx_final` | the rules of Transmit pacing in rtx_final | twelve runs pass, seven with a pacing phase; each of 18 RTL faults fails a run, two checks never fired | runs/pacing_bench.rst | b9c524e |
+| mutants, `rtx_final` | 85% and 70% | 96.7% (29 of 30), 90% (18 of 20) | runs/pacing_bench.rst | b9c524e |
 | scan flush, reset to known outputs | every chain, every control output | pass on the routed netlist | runs/signoff_balance.rst | 5f5682e |
 
 ## Known weaknesses
@@ -72,9 +75,10 @@ runs yet and no layout beyond global placement.
 * The ECO stage closes timing and electrical misses by sizing, and in the
   committed version by buffering too, which has not run yet. Three antenna
   nets stayed after its last round.
-* `rtx_final` has no pacing bench runs, so its mutants include survivors in
-  the pacing logic (u_csr.pace_write stuck at 0 survived a draw), and the
-  review's covers for rows 17, 18 and 22 are open.
+* The pacing bench cannot see the core cycle in which a pacing write lands,
+  so it accepts every landing between the write's handshake and its response
+  (*Fragment sender specification*, Rules seen at the ports). A pacer that
+  lands a write a few cycles late within that window passes.
 * The shared sources give `rtx_base` the same logic as before pacing, but the
   flow maps it to a different netlist (36,713 logic cells instead of 36,361),
   so a rebuild of the base from them needs its own sign-off run.
