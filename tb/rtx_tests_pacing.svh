@@ -564,6 +564,7 @@
     responder_auto = 1;
     spacing_round(0, 'h0100, 0, 1024, 4, "BURST 0 at one word a cycle");
     spacing_round(1, 'h002B, 0, 100, 4, "BURST 0 at 43/256 word a cycle");
+    spacing_round(1, 'h0003, 0, 4, 3, "BURST 0 at 3/256 word a cycle, smallest packets");
     spacing_round(2, 'h0100, 2, 1024, 4, "BURST 2 at one word a cycle");
     spacing_round(3, 'h0100, 3, 1024, 4, "BURST 3 at one word a cycle");
     spacing_round(4, 'h0020, 300, 512, 6, "burst of 300 words");
