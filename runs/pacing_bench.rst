@@ -48,9 +48,9 @@ Run                         Phase                                           Chec
                             wait, ``RATE`` written to 0, one paced QP       back, the released grant between the write's
                             among unpaced ones                              handshake and its response, fresh words of
                                                                             all QPs within the bound with f of 1/2
-``ring +pace=spacing``      eleven rounds: ``BURST`` 0 at ``RATE`` 0x100,   exact spacing max(W, 3 + ceil(256 W /
-                            43, 0x1FF and 1, ``BURST`` 2, 3, 100, 300 and   ``RATE``)) at ``BURST`` 0, bucket replay of every
-                            4,095, a bucket filled through ``RATE`` 0       round, the other QP's fragment behind is sent
+``ring +pace=spacing``      twelve rounds: ``BURST`` 0 at ``RATE`` 0x100,   exact spacing max(W, 3 + ceil(256 W /
+                            43, 3, 0x1FF and 1, ``BURST`` 2, 3, 100, 300    ``RATE``)) at ``BURST`` 0, bucket replay of every
+                            and 4,095, a bucket filled through ``RATE`` 0   round, the other QP's fragment behind is sent
 ``csr +pace=registers``     both registers of every QP while enabled,       values and responses against the model, the
                             bits above the fields, partial strobes,         read beside a write returns the new value, a
                             0x0B0 to 0x0BC, unaligned addresses, a read     write cut by the AXI reset is whole or absent
@@ -72,9 +72,9 @@ Results
 -------
 
 Both levels were run with ``signoff run CONFIG --only lock,design,bench -j
-4`` on commit b9c524e. The lock check has nothing to compare on this machine
+4`` on commit 6da5c10. The lock check has nothing to compare on this machine
 and reads N/A. Design and bench pass on both levels, and the twelve runs of a
-level take 8.1 s (final) and 5.1 s (base) of simulation together. A dash means
+level take 8.2 s (final) and 5.1 s (base) of simulation together. A dash means
 that the run prints no such figure.
 
 =============  ============  ====  =====  ==============  ==================
@@ -165,8 +165,9 @@ absent) was not seen to fail either.
 Mutants
 -------
 
-The sign-off's draw on commit b9c524e (``signoff run
-signoff/rtx_final.toml --only mutants -j 4``) passes both bars:
+The sign-off's draw on commit 6da5c10 (``signoff run
+signoff/rtx_final.toml --only mutants -j 4``) passes both bars, with the same
+figures as on commit b9c524e:
 
 ===============  =============  ===================  ========  ====
 Draw             Caught         Proved equivalent    Survived  Bar
@@ -185,6 +186,32 @@ at 1 ahead of the pacing test (run ``csr``). The survivors are the three of
 the base, ``u_segmenter.skip_flight`` without reset, QP 3's ACK word enable
 and the header fields latched at every cycle. Why no port shows them is given
 in *Mutants of rtx_base*.
+
+A second draw (``--seed 2``) misses the general bar:
+
+===============  =============  ===================  ========  ====
+Draw, seed 2     Caught         Proved equivalent    Survived  Bar
+===============  =============  ===================  ========  ====
+all modules      25 of 30       1, and 1 set aside   5         85%
+                 (83.3%)
+control logic    19 of 20       0                    1         70%
+                 (95%)
+===============  =============  ===================  ========  ====
+
+On commit b9c524e it caught 24 of 30. The one pacing survivor, QP 1's bucket
+bit 1 inverted, is caught from commit 6da5c10 by the ``ring`` round at
+``RATE`` 3. The five left are outside the pacer, and no test was written for
+them here. Our reading of the RTL, which is not a proof:
+
+* ``u_output.pkt_valid`` without reset and ``u_fifo.u_sync_flush_acknowledge``
+  stage 1 without reset both load a reset value one edge into the reset, and
+  the bench judges the outputs only from its first reset on.
+* The reset synchronizer's input stuck at 1 in ``scan_mode ? rst_n : stage2``
+  matters only with ``scan_mode`` high, which the bench never drives.
+* Two retransmit mutants on ``exhaust`` (QP 2's oldest PSN at an exhausting
+  NAK, QP 0's next PSN without a request) and ``u_ingress.run_ing`` stuck at 1
+  need a closer look, since the retry limit and the ingress pause are reached
+  by the bench.
 
 Limits
 ------
