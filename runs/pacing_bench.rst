@@ -231,4 +231,6 @@ Limits
   short.
 * The NAK latency limit of the pacing phases and the check of a write cut by
   an AXI reset were not seen to fail on a bad input (see Bad inputs).
-* Coverage of the final was not run for this record.
+* Coverage of the final was run on commit b9c524e only: 99.8% of lines (1,164
+  of 1,166) and 99.5% of branches (552 of 555), with every line and branch of
+  the pacer reached.

@@ -66,8 +66,8 @@ levels. The final has no layout beyond global placement.
 | antennas | clean | 237 nets over the ratio | runs/signoff_balance.rst | RTL ecdc75a, flow 5f5682e |
 | coverage | 90% of lines and branches | 99.8% lines, 99.1% branches | runs/signoff_balance.rst | ecdc75a |
 | mutants | 85% and 70% | 96.7% (29 of 30), 90% (18 of 20) | runs/signoff_balance.rst | ba01c2b |
-| pacing bench, `rtx_final` | the rules of Transmit pacing in rtx_final | twelve runs pass, seven with a pacing phase; each of 18 RTL faults fails a run, two checks never fired | runs/pacing_bench.rst | b9c524e |
-| mutants, `rtx_final` | 85% and 70% | 96.7% (29 of 30), 90% (18 of 20) | runs/pacing_bench.rst | b9c524e |
+| pacing bench, `rtx_final` | the rules of Transmit pacing in rtx_final | twelve runs pass, seven with a pacing phase; each of 18 RTL faults fails a run, two checks never fired | runs/pacing_bench.rst | 6da5c10 |
+| mutants, `rtx_final` | 85% and 70% | 96.7% (29 of 30), 90% (18 of 20) | runs/pacing_bench.rst | 6da5c10 |
 | scan flush, reset to known outputs | every chain, every control output | pass on the routed netlist | runs/signoff_balance.rst | 5f5682e |
 
 ## Known weaknesses
