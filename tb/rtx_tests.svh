@@ -899,6 +899,7 @@
     reset_pulse(4, 200.0);
     write_register(REG_TIMER, timer_value(100, 200, 7), 4'hF, 0);
     finish_traffic();
+    pace_register_map();
   endtask
 
   // ==========================================================================
@@ -1176,6 +1177,7 @@
   endtask
 
   `include "rtx_tests_more.svh"
+  `include "rtx_tests_pacing.svh"
 
   // ==========================================================================
   // DISPATCH
@@ -1197,4 +1199,8 @@
       "mix":           test_mix();
       default:         fail($sformatf("unknown test %s", test_name));
     endcase
+`ifdef RTX_PACING
+    if ($value$plusargs("pace=%s", pace_name))
+      run_pacing(pace_name);
+`endif
   endtask
