@@ -2,7 +2,10 @@ Integration notes
 =================
 
 ``rtx_sender`` is hardened as a flat block of 1:4 outline with its long axis
-north to south. The fragment aggregator feeds it from the north and the MAC
+north to south. It is delivered in two revisions with the same outline, the
+same pins at the same positions and the same budgets: ``rtx_base`` for chip
+integration and ``rtx_final`` for tapeout. The final adds transmit pacing and
+nothing else, so a chip laid out around the base takes the final unchanged. The fragment aggregator feeds it from the north and the MAC
 takes its packets at the south. The control fabric, clocks, resets and scan
 reach it from the west. The readout concentrator carries two senders, one per
 uplink. These notes give what the chip must provide and what it receives.
@@ -22,6 +25,16 @@ is not covered by the block's sign-off.
 The ``s_axi_*`` ports are timed against ``clk_axi`` at the boundary, so the
 fabric launches and captures them on ``clk_axi`` or a phase of it. In scan
 shift each clock port takes a 25 MHz clock of its own.
+
+The port budgets of *Interface of the fragment sender* count from the mean
+arrival of each clock at the block's registers, not from the clock pin. The
+SDC computes them from the routed layout, and the hand-off SDC holds the
+resulting numbers. The timing models give each clock's insertion delay from
+its pin (``min_clock_tree_path`` and ``max_clock_tree_path`` of the clock
+pin). The budgets assume that the chip's flops at the other end of each port
+see the clock at the block's mean register arrival, so the chip's tree must
+be balanced against that delay, and any skew between the two comes out of
+the port budget.
 
 Resets
 ------
@@ -98,23 +111,54 @@ to the east. Under MY
 the order of the north and south pins along the edge is reversed, which the
 routing to the aggregator and the MAC must follow.
 
+The final's pacing
+------------------
+
+``rtx_final`` adds ``PACE_RATE_i`` and ``PACE_BURST_i`` for each QP in the
+global page (*Interface of the fragment sender*, Pacing registers). In the
+base these offsets are unmapped, so a read of ``PACE_RATE_0`` that gets SLVERR
+tells software that it talks to the base. With both registers at their reset
+value of 0 the final sends as the base does. A paced QP whose fragment is at
+the head of the ingress FIFO holds the fragments of the other QPs behind it,
+so the aggregator should not interleave a paced QP's fragments with those of
+unpaced QPs when their throughput matters (*Fragment sender specification*,
+Pacing and the head-of-line wait).
+
 Hand-off
 --------
 
-Each revision, ``rtx_base`` for chip integration and ``rtx_final`` for
-tapeout, is delivered with these views:
+``make handoff LEVEL=rtx_base`` and ``make handoff LEVEL=rtx_final`` write
+these views of each revision into ``build/<level>/handoff/``:
 
-=========  ==================================================
-View       Content
-=========  ==================================================
-GDS        layout of the block
-netlist    final gate-level Verilog, with scan
-LEF        abstract: outline, pins, obstructions, supply pins
-Liberty    timing model at the slow and fast corners
-SPEF       extracted parasitics of the routed block
-SDC        constraints of the revision, by mode
-=========  ==================================================
+=========================  ==================================================
+File                       Content
+=========================  ==================================================
+``rtx_sender.gds``         layout of the block
+``rtx_sender.v``           routed gate-level netlist, with scan, without fill
+``rtx_sender_pg.v``        the same with supply pins
+``rtx_sender.lef``         abstract: outline, pins, obstructions, supply pins
+``rtx_sender_<c>.lib``     timing model at corner ``<c>``: slow, typ, fast
+``rtx_sender_<c>.spef``    extracted parasitics at corner ``<c>``
+``rtx_sender_func.sdc``    constraints of the functional mode
+``rtx_sender_shift.sdc``   constraints of scan shift
+=========================  ==================================================
+
+Each timing model is written in a session that loads its corner only, so
+the fast model carries the fast corner's clock-to-output delays. The models
+leave out the following, which the chip must cover by other means:
+
+* Paths inside the block. They are signed off with the block and do not
+  appear in the model.
+* The driving cell of the block's SDC. The models are written without it, so
+  the chip's own drivers set the input transitions.
+* Scan. The models are of the functional mode (``scan_mode`` and ``scan_en``
+  low), so ``scan_in`` and ``scan_out`` have no arcs. Shift is timed at the
+  chip with the netlist, the SPEF and ``rtx_sender_shift.sdc``.
+* Resets. The reset pins feed synchronizers only and have no arcs.
+* Crosstalk and supply drop. Neither is in the block's sign-off timing.
+* The relation of ``clk_axi`` to ``clk_core``. The chip's SDC must define
+  ``clk_axi`` as divided from ``clk_core`` with the 250 ps given above.
 
 The ``rtx_final`` delivery also contains a pin comparison of ``rtx_final``
-against ``rtx_base``, which must show the same outline and every pin in the
-same position, layer and size.
+against ``rtx_base`` (``make check-pins``), which shows the same outline and
+every pin in the same position, layer, edge and size.
