@@ -131,6 +131,53 @@ proc upsize_electrical {} {
   return $sized
 }
 
+# Hold repair puts its delay cell at the driver, where it reads well on placement estimates. Routed,
+# it can drive a long net with a 1x cell (in the rebuild of the shared sources, hold30146 drove
+# 0.33 pF with a 2.08 ns edge on the worst path, -2.53 ns). A delay cell on a setup path below the
+# margin becomes a buffer, and the hold repair that follows puts back what its loads need.
+proc unhold_setup_paths {margin} {
+  set buffer [[ord::get_db] findMaster sg13g2_buf_4]
+  set swapped {}
+  foreach path [find_timing_paths -path_delay max -group_path_count 2000 -endpoint_path_count 1 -slack_max $margin] {
+    foreach point [get_property $path points] {
+      set iterm [sta::sta_to_db_pin [get_property $point pin]]
+      if {$iterm eq "NULL" || ![$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      if {![string match sg13g2_dlygate* [[$inst getMaster] getName]]} continue
+      if {[dict exists $swapped [$inst getName]]} continue
+      dict set swapped [$inst getName] 1
+      $inst swapMaster $buffer
+    }
+  }
+  return [dict size $swapped]
+}
+
+# A stage on a setup path below the margin with a slow edge drives a net that routed longer than the
+# global route stage read, from a cell that may have no stronger size (a221oi_1 drove 0.07 pF with a
+# 1.44 ns edge on the same path). A buffer at the driver takes the net. The repair reads the old
+# net's parasitics until the round's check extracts the new ones.
+proc buffer_slow_stages {margin slew_limit round} {
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  set buffered {}
+  foreach path [find_timing_paths -path_delay max -group_path_count 2000 -endpoint_path_count 1 -slack_max $margin] {
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      set iterm [sta::sta_to_db_pin $pin]
+      if {$iterm eq "NULL" || ![$iterm isOutputSignal]} continue
+      if {[get_property $pin slew_max] < $slew_limit} continue
+      set net [$iterm getNet]
+      if {[dict exists $buffered [$net getName]] || [$net getSigType] ne "SIGNAL"} continue
+      set index [dict size $buffered]
+      dict set buffered [$net getName] 1
+      lassign [[$iterm getInst] getLocation] x y
+      insert_buffer -buffer_cell sg13g2_buf_4 -net [$pin net] -buffer_name eco_buffer_${round}_$index \
+        -net_name eco_net_${round}_$index -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]]
+    }
+  }
+  return [dict size $buffered]
+}
+
 # REPAIR
 # Only new and resized cells may move, and only the nets whose pins change are routed again, so the
 # rest keeps the wires whose parasitics the repair read.
@@ -162,14 +209,18 @@ global_route -start_incremental
 
 set eco_setup_margin 0.05
 set eco_hold_margin 0.05
+set eco_full_route_nets 150
+set eco_stage_slew 0.5                                   ;# ns at slow, on paths below the setup margin
 set spanned {}
 move_clock_pins $clock_slew_target
 for {set pass 0} {$pass < 3} {incr pass} {
   puts "eco: round $round, electrical pass $pass, [upsize_electrical] drivers sized up"
 }
+puts "eco: round $round, [unhold_setup_paths $eco_setup_margin] delay cells on setup paths made buffers"
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $eco_setup_margin -skip_last_gasp -skip_buffering -skip_gate_cloning -skip_buffer_removal
 repair_timing -setup -setup_margin $eco_setup_margin -skip_last_gasp
+puts "eco: round $round, [buffer_slow_stages $eco_setup_margin $eco_stage_slew $round] slow stages buffered"
 repair_timing -hold -hold_margin $eco_hold_margin
 
 # ANTENNA DIODES
@@ -236,6 +287,20 @@ foreach name $rerouted {
     odb::dbGuide_create $net [$tech findLayer $layer_name] [$tech findLayer $via_name] [odb::Rect box $x1 $y1 $x2 $y2] 0
   }
   if {![llength [$net getGuides]]} { error "net $name has no guide to route in" }
+}
+
+# A large round is routed again as a whole, inside the guides. On the rebuild of the shared sources a
+# round of 989 touched nets routed alone stood at 93 Metal4 and Metal5 violations after 21
+# iterations, the last of them single-threaded and not ending in 20 minutes, while the whole block
+# routes clean in about 20 minutes.
+if {[llength $rerouted] > $eco_full_route_nets} {
+  set destroyed 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+    odb::dbWire_destroy [$net getWire]
+    incr destroyed
+  }
+  puts "eco: round $round, whole block routed again ($destroyed nets)"
 }
 detailed_route -output_drc $build_dir/reports/6_3_eco_drc_$round.rpt -droute_end_iter 64 -verbose 1
 if {![design_is_routed]} {
