@@ -501,11 +501,6 @@ package rtx_model_pkg;
       expected = register_value(state, offset);
       if (offset == QP_CREDIT_LIMIT && state.unlimited)
         return value[31] == 1'b1 && value[30:24] == 7'h0;
-      // A rewind refused at the retry limit leaves O and N open to either reading.
-      if (state.exhausted && (offset == QP_PSN_OLDEST || offset == QP_PSN_NEXT))
-        return value[31:24] == 8'h0;
-      if (state.exhausted && offset == QP_STATUS)
-        return value[19:0] == expected[19:0];
       return value == expected;
     endfunction
 

@@ -115,6 +115,7 @@ module rtx_tb;
   real         core_period;
   real         ing_period;
   real         ing_phase;
+  realtime     ing_edge_time;
   longint      core_cycle;
   longint      ing_cycle;
   rtx_model    model;
@@ -176,11 +177,21 @@ module rtx_tb;
       frag_ready_s = frag_ready;
       ing_cycle++;
       clk_ing = 1'b1;
+      ing_edge_time = $realtime;
       #(ing_period / 2.0);
       clk_ing = 1'b0;
+      ing_edge_time = $realtime;
       #(ing_period / 2.0);
     end
   end
+
+  // Wait for a moment at least 1 ns from every clk_core and clk_ing edge.
+  task automatic wait_clear_of_edges();
+    @(posedge clk_core);
+    #(1.0);
+    while ($realtime - ing_edge_time < 1.0 || $realtime - ing_edge_time > ing_period / 2.0 - 1.0)
+      #(0.25);
+  endtask
 
   // WATCHDOG
   longint watchdog_cycles = 400000;
@@ -745,6 +756,19 @@ module rtx_tb;
     words_since_empty = 0;
     last_stall = 0;
   endfunction
+
+  // pkt_valid falls with the assertion of rst_core_n, ahead of the next edge.
+  // The first assertion is the power-up reset, which is not judged.
+  int core_resets;
+
+  always @(negedge rst_core_n) begin
+    core_resets++;
+    if (core_resets > 1) begin
+      #(DRIVE_DELAY / 2.0);
+      if (!rst_core_n && pkt_valid !== 1'b0)
+        fail("pkt_valid still high after the core reset was asserted");
+    end
+  end
 
   // Per-cycle monitor and drivers of the core side.
   longint model_cycle;

@@ -1021,6 +1021,23 @@
       recover_core();
       wait_core(200);
     end
+
+    // Core reset in mid-packet with scan_mode high, which hands rst_core_n to
+    // the flops directly. The pin moves clear of every clock edge, since no
+    // synchronizer orders it, and scan_mode falls only after the synchronizers
+    // have released, because their outputs would assert the reset again.
+    background_traffic(5);
+    wait_packet_start(-1, last_word);
+    scan_mode <= #(DRIVE_DELAY) 1'b1;
+    wait_core(10);
+    wait_clear_of_edges();
+    reset_pulse(1, 200.0);
+    wait_core(8);
+    scan_mode <= #(DRIVE_DELAY) 1'b0;
+    wait_core(2);
+    check_everything();
+    recover_core();
+    wait_core(300);
     finish_traffic();
   endtask
 

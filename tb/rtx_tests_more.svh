@@ -193,6 +193,34 @@
     wait_idle();
   endtask
 
+  // Retry exhaustion of one QP by NAKs inside its window. Each NAK names the
+  // PSN after O, so O and N move at every rewind, and the NAK that finds R at
+  // RETRY_LIMIT (2) must leave O, N and L as they were.
+  task automatic exhaust_by_nak(input int qp);
+    logic [31:0] value;
+    fill_window(qp, 4);
+    wait_idle();
+    check_qp(qp);
+    for (int rewind = 0; rewind < 3; rewind++) begin
+      send_nak(qp, model.limit_seen[qp] - 24'(3 - rewind));
+      if (rewind < 2)
+        wait_packets(qp, 3 - rewind, 3000);
+      wait_idle();
+      check_qp(qp);
+    end
+    read_value(QP_BASE + QP_STRIDE * qp + QP_STATUS, value);
+    if (value[1:0] != 2'b11)
+      fail($sformatf("QP %0d STATUS 0x%08x after NAKs past RETRY_LIMIT", qp, value));
+
+    settle(100, 20000, 0);
+    disable_qp(qp);
+    enable_qp(qp);
+    void'(queue_fragment(qp, 64, KIND_NORMAL));
+    wait_packets(qp, 1);
+    send_ack(qp, model.limit_seen[qp] - 1, 31);
+    wait_idle();
+  endtask
+
   task automatic test_all_qps();
     logic [23:0] shared_psn;
     measure_throughput = 1;
@@ -260,6 +288,11 @@
     write_register(REG_TIMER, timer_value(7, 24, 2));
     for (int qp = 0; qp < model.num_qp; qp++)
       exhaust_one(qp);
+
+    // Retry exhaustion by NAKs, each QP in turn, with timeouts off.
+    write_register(REG_TIMER, timer_value(7, 0, 2));
+    for (int qp = 0; qp < model.num_qp; qp++)
+      exhaust_by_nak(qp);
     write_register(REG_TIMER, TIMER_NONE);
     finish_traffic();
   endtask
