@@ -113,3 +113,97 @@ coverage               99.8% of lines (1,124 of 1,126), 99.2% of branches
 Its survivors are the three of the earlier draws (``skip_flight`` without
 reset, QP 3 taking every ACK word, the header fields latched every cycle),
 with the reasons given above.
+
+Seed-2 draw of rtx_final
+------------------------
+
+A second draw of the final (``signoff run signoff/rtx_final.toml --only
+mutants --seed 2 -j 4``) caught 25 of 30 on commit 88b58ef, under the bar of
+85%. We reran it first on the unchanged bench and got the same five survivors
+of the general draw and one of the control draw, and each mutant passed all
+twelve runs when rerun alone. Four of them change what the ports show, and
+commit 482e9a0 adds a check or a stimulus for each:
+
+==========================================  ==========================================  ========================
+Survivor                                    Added to the bench                          Caught by
+==========================================  ==========================================  ========================
+``u_output.pkt_valid`` never reset          ``pkt_valid`` judged 0.5 ns after every     ``reset_all``, BENCH
+                                            assertion of ``rst_core_n`` except the      ERROR "pkt_valid still
+                                            power-up one                                high after the core
+                                                                                        reset was asserted"
+core reset synchronizer's ``rst_n`` stuck   a core reset in mid-packet with             ``reset_core``, the same
+at 1 in ``scan_mode ? rst_n : stage2``      ``scan_mode`` high, its edges clear of      error, then ``pkt_valid``
+(every core flop keeps its state in scan    every clock edge, then every register read  high during the reset
+mode)                                       back
+QP 2: ``!exhaust`` inverted in              retry exhaustion by NAKs inside the window  ``all_qps``, STATUS and
+``nak_here & !exhaust`` (``qp_oldest``)     of each QP, with the registers read after   ``PSN_OLDEST`` after the
+                                            every NAK, and the model's exact O, N and   first NAK
+                                            L - O after a refused rewind
+QP 0: ``!exhaust`` stuck at 1 in the NAK    the same                                    ``all_qps``, ``PSN_NEXT``
+branch of ``next_without_request``                                                      after the refused rewind
+==========================================  ==========================================  ========================
+
+Why they survived:
+
+* ``pkt_valid`` must fall with the assertion of ``rst_core_n`` (*Fragment
+  sender specification*, Resets). The old check started at the second core
+  edge of a reset, and by then the unreset flop had reloaded 0 whenever
+  ``pkt_ready`` was high at the first edge.
+* No run drove ``scan_mode``. The specification has it bypass every reset
+  synchronizer, so a core reset in scan mode must clear the core as in
+  function. The round holds ``scan_mode`` high for eight core cycles after
+  the release, since the synchronizers' outputs would assert the reset again
+  if it fell before they had released.
+* The model accepted any O and N after a rewind refused at the retry limit,
+  and ignored L - O in STATUS. The specification keeps O, N and L of a
+  stopped QP unchanged, and the RTL does so, so the model now expects exact
+  values. The base's NAK exhaustion used a NAK at O with N at O, where the
+  mutants change nothing.
+
+Two survive, and we wrote no test for them. This is reasoning from the RTL,
+not a proof:
+
+* ``u_fifo.u_sync_flush_acknowledge`` stage 1 without reset. Stage 2 stays
+  cleared during the core reset, so the mutant shows only if the
+  acknowledge is high at the edge that releases ``read_hold_n``. The write
+  side drops the acknowledge at the first ``clk_ing`` edge of a core reset,
+  which a reset of 200 ns passes many times. In ``scan_mode`` both resets
+  follow the pin, and the difference needs a core reset shorter than one
+  ``clk_ing`` period during the acknowledge phase of a flush. It would then
+  move the end of the flush by one core cycle, which the ports do not define.
+* ``u_ingress.run_ing`` stuck at 1 in ``if (!run_ing)``, which reaches only
+  ``emit``. The extra words are emitted only while ``run_ing`` is low. They
+  reach the FIFO two ``clk_ing`` edges later, and only if the write side is
+  running. ``run_ing`` trails ``write_run`` by one edge, and after two cycles
+  with ``run_ing`` low the port register is empty and the check state is
+  back at the descriptor, so nothing is emitted in the cycles whose words
+  could still be written.
+
+The same short scan-mode core reset may also leave the flush handshake of
+the unmutated RTL waiting for an acknowledge that the write side no longer
+sends, if ``clk_ing`` samples the cleared request. We did not simulate it.
+*Fragment sender specification*, Resets, says that no minimum length applies
+in ``scan_mode``, so this needs an answer before a scan-mode reset shorter
+than 12.5 ns is relied on.
+
+Draws on commit 482e9a0 (each ``signoff run CONFIG --only mutants -j 4``,
+with ``--seed 2`` where marked):
+
+===============  ============  ==============  ========================  ===========================
+Level, draw      All modules   Control logic   Survivors                 Before
+===============  ============  ==============  ========================  ===========================
+final, default   29 of 30      18 of 20        the three of the base     the same (commit 6da5c10)
+                 (96.7%)       (90%)
+final, seed 2    29 of 30      19 of 20        flush acknowledge         25 of 30, 19 of 20
+                 (96.7%)       (95%)           stage 1, ``run_ing``      (commit 88b58ef)
+base, default    29 of 30      18 of 20        the three of the base     the same (commit 48f4685)
+                 (96.7%)       (90%)
+base, seed 2     29 of 30      19 of 20        flush acknowledge         not run
+                 (96.7%)       (95%)           stage 1, ``run_ing``
+===============  ============  ==============  ========================  ===========================
+
+The bench of both levels passes all twelve runs on commit 482e9a0
+(``signoff run CONFIG --only lock,design,bench -j 4``, lock N/A because
+there is nothing to compare on this machine). Coverage and gate-level
+simulation were not run on it. The new checks were seen to fail only on the
+mutants above.

@@ -187,7 +187,7 @@ the base, ``u_segmenter.skip_flight`` without reset, QP 3's ACK word enable
 and the header fields latched at every cycle. Why no port shows them is given
 in *Mutants of rtx_base*.
 
-A second draw (``--seed 2``) misses the general bar:
+A second draw (``--seed 2``) missed the general bar on commit 6da5c10:
 
 ===============  =============  ===================  ========  ====
 Draw, seed 2     Caught         Proved equivalent    Survived  Bar
@@ -200,18 +200,14 @@ control logic    19 of 20       0                    1         70%
 
 On commit b9c524e it caught 24 of 30. The one pacing survivor, QP 1's bucket
 bit 1 inverted, is caught from commit 6da5c10 by the ``ring`` round at
-``RATE`` 3. The five left are outside the pacer, and no test was written for
-them here. Our reading of the RTL, which is not a proof:
-
-* ``u_output.pkt_valid`` without reset and ``u_fifo.u_sync_flush_acknowledge``
-  stage 1 without reset both load a reset value one edge into the reset, and
-  the bench judges the outputs only from its first reset on.
-* The reset synchronizer's input stuck at 1 in ``scan_mode ? rst_n : stage2``
-  matters only with ``scan_mode`` high, which the bench never drives.
-* Two retransmit mutants on ``exhaust`` (QP 2's oldest PSN at an exhausting
-  NAK, QP 0's next PSN without a request) and ``u_ingress.run_ing`` stuck at 1
-  need a closer look, since the retry limit and the ingress pause are reached
-  by the bench.
+``RATE`` 3. The five left lie outside the pacer. Commit 482e9a0 adds a
+``pkt_valid`` check at the assertion of the core reset, a core reset with
+``scan_mode`` high and retry exhaustion by NAKs inside the window, which
+catch four of them. The draw then catches 29 of 30 (96.7%) and 19 of 20
+(95%). The two left, the flush acknowledge's stage 1 without reset and
+``u_ingress.run_ing`` stuck at 1 ahead of ``emit``, and the reasons that we
+found no port that shows them, are given in *Mutants of rtx_base*, Seed-2
+draw of rtx_final.
 
 Limits
 ------

@@ -79,9 +79,8 @@ levels. The final has no layout beyond global placement.
   so it accepts every landing between the write's handshake and its response
   (*Fragment sender specification*, Rules seen at the ports). A pacer that
   lands a write a few cycles late within that window passes.
-* A second mutant draw of `rtx_final` (`--seed 2`) catches 25 of 30, under
-  the 85% bar. Its five survivors lie outside the pacer and have no test yet
-  (runs/pacing_bench.rst).
+* A second mutant draw (`--seed 2`) catches 29 of 30 on both levels. Its two
+  survivors have no test, with the reasons in runs/mutants.rst.
 * The shared sources give `rtx_base` the same logic as before pacing, but the
   flow maps it to a different netlist (36,713 logic cells instead of 36,361),
   so a rebuild of the base from them needs its own sign-off run.
