@@ -209,7 +209,7 @@ global_route -start_incremental
 
 set eco_setup_margin 0.05
 set eco_hold_margin 0.05
-set eco_full_route_nets 150
+set eco_full_route_nets 3000
 set eco_stage_slew 0.5                                   ;# ns at slow, on paths below the setup margin
 set spanned {}
 move_clock_pins $clock_slew_target
@@ -217,7 +217,6 @@ for {set pass 0} {$pass < 3} {incr pass} {
   puts "eco: round $round, electrical pass $pass, [upsize_electrical] drivers sized up"
 }
 puts "eco: round $round, [unhold_setup_paths $eco_setup_margin] delay cells on setup paths made buffers"
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $eco_setup_margin -skip_last_gasp -skip_buffering -skip_gate_cloning -skip_buffer_removal
 repair_timing -setup -setup_margin $eco_setup_margin -skip_last_gasp
 puts "eco: round $round, [buffer_slow_stages $eco_setup_margin $eco_stage_slew $round] slow stages buffered"
@@ -289,10 +288,11 @@ foreach name $rerouted {
   if {![llength [$net getGuides]]} { error "net $name has no guide to route in" }
 }
 
-# A large round is routed again as a whole, inside the guides. On the rebuild of the shared sources a
-# round of 989 touched nets routed alone stood at 93 Metal4 and Metal5 violations after 21
-# iterations, the last of them single-threaded and not ending in 20 minutes, while the whole block
-# routes clean in about 20 minutes.
+# A very large round is routed again as a whole, inside the guides. Rounds that also ran
+# repair_design (25 buffers in 132 nets) stood at 93 to 155 Metal4 shorts, whether the touched nets
+# or the whole block were routed again, while the same layout with only its diodes or only its
+# delay cell swaps routed clean in four iterations. repair_design stays out of the round until its
+# buffers are shown to route.
 if {[llength $rerouted] > $eco_full_route_nets} {
   set destroyed 0
   foreach net [$block getNets] {
