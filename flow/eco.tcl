@@ -217,8 +217,9 @@ for {set pass 0} {$pass < 3} {incr pass} {
   puts "eco: round $round, electrical pass $pass, [upsize_electrical] drivers sized up"
 }
 puts "eco: round $round, [unhold_setup_paths $eco_setup_margin] delay cells on setup paths made buffers"
+# Setup is repaired by sizing and pin swaps only. With buffering allowed, the resizer found no
+# buffered net to build (RSZ-0075) and then stopped on RSZ-0074 at a net that it had resized.
 repair_timing -setup -setup_margin $eco_setup_margin -skip_last_gasp -skip_buffering -skip_gate_cloning -skip_buffer_removal
-repair_timing -setup -setup_margin $eco_setup_margin -skip_last_gasp
 puts "eco: round $round, [buffer_slow_stages $eco_setup_margin $eco_stage_slew $round] slow stages buffered"
 repair_timing -hold -hold_margin $eco_hold_margin
 
