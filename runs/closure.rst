@@ -115,7 +115,7 @@ it. The figures are each round's check (``reports/6_3_eco.txt``):
    round 0  setup  -2.415 ns  tns -1451.150 ns  hold slow -0.138 fast -0.173 ns  slew  62  cap  49  clock pin slew 0.585 ns  antenna nets 209
    round 1  setup  -0.564 ns  tns  -22.385 ns  hold slow  0.050 fast  0.043 ns  slew  20  cap  20  clock pin slew 0.168 ns  antenna nets   6
    round 2  setup  -0.105 ns  tns   -0.190 ns  hold slow  0.050 fast  0.055 ns  slew  20  cap  20  clock pin slew 0.165 ns  antenna nets   3
-@FINAL_ROUND3@
+   round 3  setup  -0.123 ns  tns   -0.210 ns  hold slow  0.115 fast  0.055 ns  slew  20  cap  20  clock pin slew 0.164 ns  antenna nets   2
 
 ===========================  =========================  =========================
 round 0 of the stage         rtx_base                   rtx_final
@@ -137,8 +137,8 @@ path after round 1 runs from ``ack_data_q[33]`` to
 with the capture clock 0.27 ns ahead of the launch. No stage of it is slow
 any more, so the stage's sizing has nothing left to take, and it has no
 buffering that routes clean. The final's placement put the same logic
-differently and its round 2 reads -0.105 ns. Its 20 slew and 20 capacitance
-pins did not move from round 1 to round 2: sizing has no stronger cell for
+differently and its last round reads -0.123 ns (-0.105 ns in round 2). Its
+20 slew and 20 capacitance pins did not move after round 1: sizing has no stronger cell for
 their drivers.
 
 Antennas by the kit's stricter deck
@@ -165,4 +165,17 @@ position of the gates (um)        ratio  layer             mended by
 ``signoff help closing`` allows a ratio up to 220 against the limit of 200.
 Two nets are over that, both on Metal2 near the west edge and the middle of
 the block, where a diode at the gate mends them since no higher layer is
-involved. PLACEHOLDER_STRICT
+involved.
+
+The same deck on the GDS of this rebuild's base (after the ECO stage's round
+3, the layout of ``signoff_base.rst``) ran in 12 minutes on 2 threads and
+reports 10 markers, all on one net: two gates at x = 497 um, y = 2,100 to
+2,105 um, with a cumulative ratio of 214.3 on Metal3. That is within the 220
+allowed, so no net of the base needs a further diode by this deck.
+
+On the final's GDS (after its round 3) the deck reports 58 markers on 6
+nets. Two are over 220, both on Metal2: 353.3 at x = 416, y = 875 um and
+221.1 at x = 212, y = 905 um, which a diode at the gate would mend. The other
+four lie between 200.4 and 205.7 and stand. The flow's own check counts 2
+antenna nets on the same layout.
+

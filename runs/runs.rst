@@ -23,6 +23,8 @@ density 0.55 trial          c458c57-    global rt   -1.62      n/a              
 whole-block reroute ECO     562635e-    routed      -0.502     -18.4            +0.061    0         0    n/a
 ECO rounds on that reroute  48f4685     routed      +0.134     0                +0.062    0         0    n/a
 rebuild, ECO stage          a2a883a     routed      -0.130     -0.153           +0.075    0         0    n/a
+shared sources, ECO stage   ddf5feb     routed      -0.648     -52.3            +0.054    0         0    52.6%
+shared sources, sign-off    ddf5feb     sign-off    -0.648     -52.27           +0.054    0         0    52.6%
 ==========================  ==========  ==========  =========  ===============  ========  ========  ===  ===========
 
 WNS and TNS are clk_core in func at the slow corner. Hold is the worst of
@@ -49,3 +51,23 @@ FastRoute's at the global route stage.
 
 ``pacing_bench.rst`` records the pacing bench of ``rtx_final``, its bad
 inputs and its mutants.
+
+``closure.rst`` records the rebuild of both levels from the shared sources
+(88b58ef) with the ECO stage of ddf5feb, and ``signoff_base.rst`` the base's
+full sign-off run of it (SIGNOFF OPEN: setup, clock pin slew and two slew
+pins).
+
+Runs of rtx_final
+=================
+
+==========================  ==========  ==========  =========  ===============  ========  ========  ===  ===========
+run                         commit      stage       WNS ns     TNS ns           hold ns   overflow  DRC  utilization
+==========================  ==========  ==========  =========  ===============  ========  ========  ===  ===========
+shared sources              88b58ef     placement   +0.054     0                -0.596    n/a       n/a  n/a
+shared sources              88b58ef     global rt   -0.54      -15.9            -0.25     5629      n/a  n/a
+shared sources, ECO stage   ddf5feb     routed      -0.123     -0.210           +0.055    0         0    54.5%
+==========================  ==========  ==========  =========  ===============  ========  ========  ===  ===========
+
+Overflow at global route is FastRoute's; the route stage's CUGR route had
+none. ``signoff_final.rst`` records the final's full sign-off run.
+
