@@ -78,10 +78,19 @@ repeating every 75.6 um (``flow/pdn.tcl``). TopMetal2 is free over the whole
 block, and the chip's TopMetal2 straps feed the TopMetal1 straps through vias
 where they cross. The block's sign-off models the chip's straps as horizontal,
 VDD and VSS in turn 100 um apart, so that each net is fed every 200 um along
-every TopMetal1 strap. With that feed the routed base dropped 0.165% on the
-workload run (69.4 mW, power and drop checks of the sign-off on the routed
-database of the first full run). The drop in the chip's grid adds to the
-block's, so the chip's 3% must be shared between the two levels.
+every TopMetal1 strap. With that feed, the sign-off runs of the release
+layouts read these drops on the workload run:
+
+==============  ==========  ===============  ===============
+Revision        Power       Drop, VDD        Drop, VSS
+==============  ==========  ===============  ===============
+``rtx_base``    74.25 mW    0.201% (2.4 mV)  0.157% (1.9 mV)
+``rtx_final``   77.69 mW    0.230% (2.8 mV)  0.198% (2.4 mV)
+==============  ==========  ===============  ===============
+
+The drop in the chip's grid adds to the block's, so the chip's 3% must be
+shared between the two levels. A different feed, such as straps further
+apart, needs its own drop analysis.
 
 Pins
 ----
