@@ -12,7 +12,7 @@ integration and `rtx_final`, which adds per-QP transmit pacing, for tapeout.
 
 <img src="runs/closure_base_final.png" alt="rtx_base routed, north up: the SRAM stack on the east edge, main logic in the south" width="120">
 
-**Release 1.0 is the tag `v1.0`. Its layouts and figures come from the flow of ddf5feb on the sources of 88b58ef. Neither level is signed off.** Both levels were rebuilt from the same sources and signed off as far as they go (runs/signoff_base.rst, runs/signoff_final.rst). `rtx_base` ends `SIGNOFF OPEN` with setup at -0.648 ns on the ACK path, two register clock pins at 221.7 ps and two slew pins over the limit; 26 checks pass, LVS, DRC, antennas and hold among them. `rtx_final` ends `SIGNOFF OPEN` with setup at -0.123 ns on two endpoints, 20 slew and 20 capacitance pins at hold delay cells, and 3 antenna nets; it fits the base's outline at 54.5% with every pin identical. Each open item is a row of `signoff/pending` with its best figure and cause.
+**This commit is release 1.0 (tag `v1.0`). Its layouts and figures come from the flow of ddf5feb on the sources of 88b58ef. Neither level is signed off.** Both levels were rebuilt from the same sources and signed off as far as they go (runs/signoff_base.rst, runs/signoff_final.rst). `rtx_base` ends `SIGNOFF OPEN` with setup at -0.648 ns on the ACK path, two register clock pins at 221.7 ps and two slew pins over the limit; 26 checks pass, LVS, DRC, antennas and hold among them. `rtx_final` ends `SIGNOFF OPEN` with setup at -0.123 ns on two endpoints, 20 slew and 20 capacitance pins at hold delay cells, and 3 antenna nets; it fits the base's outline at 54.5% with every pin identical. Each open item is a row of `signoff/pending` with its best figure and cause.
 A clean clone of afea151 ran the test command `make ci` with an empty HOME
 at 4 threads: 11 steps passed, 0 failed, in about 24 minutes.
 
