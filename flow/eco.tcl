@@ -50,19 +50,37 @@ proc net_signatures {} {
 
 # A register clock pin over the target hangs on a tree net far from it (the worst, 0.22 ns at slow
 # in the freeze layout, sat 430 um from its driver on a net above the leaves). It moves to the
-# nearest leaf net of the same tree with room, since leaf arrivals lie within the leaf tolerance.
+# nearest leaf net of the same tree with room, since leaf arrivals lie within the leaf tolerance. A
+# tree is named by its root net after the tree builder's prefix, so a pin below a clock gate stays
+# below the same gate (the rebuild's two pins over the target hung on a gate's tree, which the
+# register tree's name pattern of the earlier stage did not match).
+proc clock_tree_root {name} {
+  if {[regexp {^clknet_(?:leaf_\d+_|\d+_\d+__leaf_|\d+_\d+_\d+_|\d+_)(.+)$} $name -> root]} { return $root }
+  return ""
+}
+
 proc move_clock_pins {target} {
   lassign [clock_pin_slews $target] worst over
+  set leaves {}
+  foreach candidate [[ord::get_db_block] getNets] {
+    set name [$candidate getName]
+    if {![regexp {^clknet_(?:leaf_\d+_|\d+_\d+__leaf_)} $name]} continue
+    dict lappend leaves [clock_tree_root $name] $candidate
+  }
+  set left {}
   foreach pin $over {
     set net [sta::sta_to_db_net [$pin net]]
-    if {![regexp {_clk_[a-z]+(_regs)?$} [$net getName] suffix]} continue
+    set root [clock_tree_root [$net getName]]
+    if {$root eq "" || ![dict exists $leaves $root]} {
+      puts "eco: clock pin [get_full_name $pin] on [$net getName] has no leaf of its tree to move to"
+      continue
+    }
     set sink [sta::sta_to_db_pin $pin]
     lassign [[$sink getInst] getLocation] sink_x sink_y
     set best ""
     set best_length 1e18
-    foreach candidate [[ord::get_db_block] getNets] {
-      if {![string match clknet_leaf_*$suffix [$candidate getName]] || $candidate eq $net} continue
-      if {[llength [balance_loads $candidate]] >= 8} continue
+    foreach candidate [dict get $leaves $root] {
+      if {$candidate eq $net || [llength [balance_loads $candidate]] >= 8} continue
       lassign [[[balance_driver $candidate] getInst] getLocation] x y
       set length [expr {abs($x - $sink_x) + abs($y - $sink_y)}]
       if {$length < $best_length} {
@@ -70,11 +88,23 @@ proc move_clock_pins {target} {
         set best $candidate
       }
     }
-    if {$best eq ""} continue
+    if {$best eq ""} {
+      puts "eco: clock pin [get_full_name $pin] finds no leaf of $root with room"
+      continue
+    }
     puts "eco: clock pin [get_full_name $pin] moves to [$best getName]"
     $sink disconnect
     $sink connect $best
     lappend ::spanned [$best getName]
+    lappend left [$net getName]
+  }
+
+  # A leaf whose every pin moved away is removed with the branch above it that then drives nothing
+  # (the router stopped on DRT-0222 at such a buffer, alone on its net).
+  foreach name [lsort -unique $left] {
+    set net [[ord::get_db_block] findNet $name]
+    if {$net eq "NULL" || [llength [balance_loads $net]]} continue
+    puts "eco: tree nets removed: [balance_prune $net]"
   }
 }
 
@@ -98,11 +128,51 @@ proc add_diodes {pins round} {
   return $count
 }
 
+# A diode mends the ratio only where the router joins it to the gate's own lower-layer island. Where
+# a diode of an earlier round sits on the net and the pin is still over the ratio (two nets of the
+# final's rebuild kept their misses through three rounds and a trial round, one with four diodes
+# beside its gate and a Metal2 ratio that rose from 220 to 485), the long wire instead ends at a
+# buffer beside the gate, whose input gate area (0.73 um2 for sg13g2_buf_8 against 0.18 to 0.24 for
+# a small gate) takes the ratio.
+proc buffer_antenna_pins {pins round} {
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  set buffered 0
+  set diode_pins {}
+  foreach pin_name $pins {
+    regexp {^(.*)/([^/]+)$} $pin_name -> inst_name term_name
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} { error "antenna report names $pin_name, which is not in the block" }
+    set iterm [$inst findITerm $term_name]
+    set net [$iterm getNet]
+    set has_diode 0
+    foreach other [$net getITerms] {
+      if {[string match eco_diode_* [[$other getInst] getName]]} { set has_diode 1 }
+    }
+    if {!$has_diode} {
+      lappend diode_pins $pin_name
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} { error "$pin_name has no shape to place a buffer at" }
+    set sta_pin [get_pins $pin_name]
+    insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets -of_objects $sta_pin] -load_pins $sta_pin \
+      -buffer_name eco_antenna_${round}_$buffered -net_name eco_antenna_net_${round}_$buffered \
+      -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]]
+    lappend ::spanned eco_antenna_net_${round}_$buffered
+    incr buffered
+  }
+  return [list $buffered $diode_pins]
+}
+
 # The slew and capacitance misses left after routing are on long nets from small drivers (band-to-spine
 # nets from sg13g2_sdfrbpq_1 capture flops). Each driver is sized up one step in its family, which
-# needs no new net.
-proc upsize_electrical {} {
+# needs no new net. A driver with no stronger size (hold delay cells drove 0.48 pF with 3.1 ns edges
+# in the final's rebuild, and two base drivers stayed at 2.54 ns) gets a buffer at its output that
+# takes the net, as a slow stage does below; the delay that it adds lies on the hold side.
+proc upsize_electrical {round} {
   set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
   sta::redirect_string_begin
   report_check_types -max_slew -max_capacitance -violators
   set text [sta::redirect_string_end]
@@ -113,22 +183,41 @@ proc upsize_electrical {} {
     if {$inst eq "NULL"} { error "no instance $inst_name in the block" }
     set net [[$inst findITerm $term_name] getNet]
     foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} { dict set drivers [$iterm getInst] 1 }
+      if {[$iterm isOutputSignal]} { dict set drivers [$iterm getInst] $iterm }
     }
   }
   set sized 0
-  foreach inst [dict keys $drivers] {
-    if {![regexp {^(.*_)(\d+)$} [[$inst getMaster] getName] -> family strength]} continue
-    foreach step {2 4 8 16} {
-      set master [[ord::get_db] findMaster $family[expr {$strength * $step}]]
-      if {$master ne "NULL"} {
-        $inst swapMaster $master
-        incr sized
-        break
+  set buffered 0
+  dict for {inst iterm} $drivers {
+    set stronger ""
+    if {[regexp {^(.*_)(\d+)$} [[$inst getMaster] getName] -> family strength]} {
+      foreach step {2 4 8 16} {
+        set master [[ord::get_db] findMaster $family[expr {$strength * $step}]]
+        if {$master ne "NULL"} {
+          set stronger $master
+          break
+        }
       }
     }
+    if {$stronger ne "" && ![[$inst getMaster] isBlock]} {
+      $inst swapMaster $stronger
+      incr sized
+      continue
+    }
+    # Each pass reads the parasitics of the nets before the round, so a driver is buffered once.
+    set net [$iterm getNet]
+    if {[dict exists $::electrical_done [$inst getName]] || [$net getSigType] ne "SIGNAL"} continue
+    dict set ::electrical_done [$inst getName] 1
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} { lassign [$inst getLocation] x y }
+    set name eco_electrical_${round}_$::electrical_buffers
+    insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets -of_objects [get_pins [$inst getName]/[[$iterm getMTerm] getName]]] \
+      -buffer_name $name -net_name eco_electrical_net_${round}_$::electrical_buffers \
+      -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]]
+    incr ::electrical_buffers
+    incr buffered
   }
-  return $sized
+  return "$sized drivers sized up, $buffered buffered"
 }
 
 # Hold repair puts its delay cell at the driver, where it reads well on placement estimates. Routed,
@@ -178,6 +267,97 @@ proc buffer_slow_stages {margin slew_limit round} {
   return [dict size $buffered]
 }
 
+# A register below a clock gate can be clocked ahead of the register that launches into it (the
+# final's rebuild: u_retransmit.g_qp[5].qp_next[21] missed by 0.123 ns, while the paths that the
+# registers of its gate launch to others had 0.131 ns and the functional hold paths into them
+# 0.269 ns). Such a gate gets buffers ahead of its clock pin,
+# as long as the paths that its registers launch to others keep the setup margin and the functional
+# paths into them keep the hold margin. Paths between two registers of the same gate do not change.
+proc gated_registers {gate_net} {
+  set registers {}
+  foreach pin [all_registers -clock_pins] {
+    set name [[sta::sta_to_db_net [$pin net]] getName]
+    if {[clock_tree_root $name] eq $gate_net || $name eq $gate_net} {
+      lappend registers [get_cells -of_objects $pin]
+    }
+  }
+  return $registers
+}
+
+proc worst_path_slack {args} {
+  set worst 1e9
+  foreach path [find_timing_paths {*}$args -group_path_count 1] {
+    set worst [expr {min($worst, [get_property $path slack])}]
+  }
+  return $worst
+}
+
+proc delay_clock_gates {round setup_margin hold_margin} {
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  sta::worst_slack_cmd max
+  set late {}
+  foreach path [find_timing_paths -path_delay max -group_path_count 2000 -endpoint_path_count 1 -slack_max 0] {
+    set endpoint [get_property $path endpoint]
+    set cell [get_cells -of_objects $endpoint]
+    set clock_pin [get_pins -quiet [get_full_name $cell]/CLK]
+    if {$clock_pin eq ""} continue
+    set clock_net [[sta::sta_to_db_net [$clock_pin net]] getName]
+    set root [clock_tree_root $clock_net]
+    if {$root eq ""} { set root $clock_net }
+    set net [$block findNet $root]
+    if {$net eq "NULL"} continue
+    set driver [balance_driver $net]
+    if {$driver eq "" || ![string match sg13g2_*lgcp* [[[$driver getInst] getMaster] getName]]} continue
+    set slack [get_property $path slack]
+    if {![dict exists $late $root] || $slack < [dict get $late $root]} { dict set late $root $slack }
+  }
+  set delayed 0
+  dict for {root capture} $late {
+    set gate [[balance_driver [$block findNet $root]] getInst]
+    set own [gated_registers $root]
+    set names {}
+    foreach cell $own { dict set names [get_full_name $cell] 1 }
+    set others [all_outputs]
+    foreach cell [all_registers] {
+      if {![dict exists $names [get_full_name $cell]]} { lappend others $cell }
+    }
+    set launch [worst_path_slack -from $own -to $others -path_delay max]
+    # Hold into the scan inputs is left to the hold repair below, since shift paths have no setup
+    # to lose; hold into the functional inputs bounds the delay.
+    set functional {}
+    foreach pin [get_pins -of_objects [concat $own [get_cells [$gate getName]]] -filter "direction == input"] {
+      if {[lsearch -exact {CLK SCD SCE} [get_property $pin lib_pin_name]] < 0} { lappend functional $pin }
+    }
+    set hold [worst_path_slack -from [concat $others [all_inputs]] -to $functional -path_delay min]
+    set room [expr {min($launch - $setup_margin, $hold - $hold_margin, -$capture + $setup_margin)}]
+    puts [format "eco: gate [$gate getName]: capture %.3f, launch to others %.3f, hold into it %.3f ns" $capture $launch $hold]
+    # One sg13g2_buf_2 ahead of a gate added 0.075 ns at slow in the final's rebuild.
+    if {$room < 0.075} continue
+    sta::worst_slack_cmd max
+    set start [balance_pin_arrival [get_pins [$gate getName]/CLK]]
+    lassign [$gate getLocation] x y
+    set count 0
+    set step 0.0
+    while {$count < 8 && $step <= $room} {
+      set name eco_gate_delay_${round}_$::gate_delays
+      insert_buffer -buffer_cell sg13g2_buf_2 -net [get_nets -of_objects [get_pins [$gate getName]/CLK]] \
+        -load_pins [get_pins [$gate getName]/CLK] -buffer_name $name -net_name eco_gate_clock_${round}_$::gate_delays \
+        -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]]
+      lappend ::spanned eco_gate_clock_${round}_$::gate_delays
+      incr ::gate_delays
+      incr count
+      sta::worst_slack_cmd max
+      set added [expr {[balance_pin_arrival [get_pins [$gate getName]/CLK]] - $start}]
+      # The next buffer is taken only if it keeps the total within the room.
+      set step [expr {$added + $added / $count}]
+    }
+    puts [format "eco: gate [$gate getName] delayed %.3f ns at slow by %d buffers" $added $count]
+    incr delayed
+  }
+  return $delayed
+}
+
 # REPAIR
 # Only new and resized cells may move, and only the nets whose pins change are routed again, so the
 # rest keeps the wires whose parasitics the repair read.
@@ -213,9 +393,13 @@ set eco_full_route_nets 3000
 set eco_stage_slew 0.5                                   ;# ns at slow, on paths below the setup margin
 set spanned {}
 move_clock_pins $clock_slew_target
+set electrical_buffers 0
+set electrical_done {}
 for {set pass 0} {$pass < 3} {incr pass} {
-  puts "eco: round $round, electrical pass $pass, [upsize_electrical] drivers sized up"
+  puts "eco: round $round, electrical pass $pass, [upsize_electrical $round]"
 }
+set gate_delays 0
+puts "eco: round $round, [delay_clock_gates $round $eco_setup_margin $eco_hold_margin] clock gates delayed"
 puts "eco: round $round, [unhold_setup_paths $eco_setup_margin] delay cells on setup paths made buffers"
 # Setup is repaired by sizing and pin swaps only. With buffering allowed, the resizer found no
 # buffered net to build (RSZ-0075) and then stopped on RSZ-0074 at a net that it had resized.
@@ -227,7 +411,8 @@ repair_timing -hold -hold_margin $eco_hold_margin
 # repair_antennas reroutes through FastRoute's incremental route, which stopped on congestion here
 # (GRT-0232). A diode is placed at each pin over the ratio in this round's check instead, and its net
 # is routed again below with the others.
-puts "eco: round $round, [add_diodes [antenna_pins $build_dir/eco/antennas_$round.rpt] $round] antenna diodes"
+lassign [buffer_antenna_pins [antenna_pins $build_dir/eco/antennas_$round.rpt] $round] antenna_buffers diode_pins
+puts "eco: round $round, $antenna_buffers antenna pins buffered at the gate, [add_diodes $diode_pins $round] antenna diodes"
 
 # LEGALISATION
 foreach inst [$block getInsts] {
