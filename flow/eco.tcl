@@ -61,11 +61,28 @@ proc clock_tree_root {name} {
 
 proc move_clock_pins {target} {
   lassign [clock_pin_slews $target] worst over
+  # The tree builder names the leaves of most trees *leaf*; a small gated tree (the base's
+  # u_retransmit.g_qp[0].state_clk) ends instead on nets of its last level, which drive registers.
+  # Those serve as its leaves.
   set leaves {}
+  set register_nets {}
   foreach candidate [[ord::get_db_block] getNets] {
     set name [$candidate getName]
-    if {![regexp {^clknet_(?:leaf_\d+_|\d+_\d+__leaf_)} $name]} continue
-    dict lappend leaves [clock_tree_root $name] $candidate
+    if {![string match clknet_* $name]} continue
+    if {[regexp {^clknet_(?:leaf_\d+_|\d+_\d+__leaf_)} $name]} {
+      dict lappend leaves [clock_tree_root $name] $candidate
+      continue
+    }
+    foreach iterm [balance_loads $candidate] {
+      if {[[[$iterm getInst] getMaster] isBlock] || [string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} continue
+      if {[[$iterm getMTerm] getName] eq "CLK"} {
+        dict lappend register_nets [clock_tree_root $name] $candidate
+        break
+      }
+    }
+  }
+  dict for {root nets} $register_nets {
+    if {![dict exists $leaves $root]} { dict set leaves $root $nets }
   }
   set left {}
   foreach pin $over {
