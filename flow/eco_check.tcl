@@ -6,6 +6,12 @@ set ::clock_tree_built 1
 source flow/rc.tcl
 set block [ord::get_db_block]
 
+# ANTENNAS
+# Checked before extraction, which drops the router's minimum-area patches: on the database without
+# them the stage counted 2 antenna nets where the sign-off run of the same layout counted 3 (a third
+# at 200.3 on Metal4).
+check_antennas -report_file $build_dir/eco/antennas_$round.rpt
+
 # PARASITICS
 # One SPEF per corner as in flow/report.tcl, with the SDC between two reads. The round's repair reads
 # the same files in a session of its own, since extraction drops the router's minimum-area patches
@@ -16,7 +22,6 @@ write_spef $build_dir/eco/round_$round.spef
 read_corner_spefs $build_dir/eco/round_$round.spef
 
 # FIGURES
-check_antennas -report_file $build_dir/eco/antennas_$round.rpt
 set antenna_nets {}
 foreach pin [antenna_pins $build_dir/eco/antennas_$round.rpt] {
   regexp {^(.*)/([^/]+)$} $pin -> inst_name term_name
