@@ -285,6 +285,12 @@ the same edge as the rewind, when the grant point is free then. Like every
 grant it needs link credit. Eligibility and the window test in a cycle use the
 QP state held at the start of that cycle.
 
+A grant made from the registered NAK is not a round-robin turn and leaves the
+round-robin order where it was, so after its replay the order continues as if
+that grant had not been made. A NAK that waits for a later packet boundary is
+granted there ahead of the order, and the order then continues from that NAK's
+QP.
+
 **NAK latency** (figure ``nak_latency_cycles``, at most 6) is the number of
 cycles from the later of (a) the edge that samples the NAK and (b) the edge that
 transfers the last word of each packet in progress at that edge, to the edge

@@ -722,9 +722,11 @@ disabled and absent QPs and head discards. The message model keeps one ACK or
 NAK in flight and credit of 0, 1 or unlimited. The pipeline model shifts each
 QP's PSNs so that oldest is 0 (PSN wrap is covered by the message model only),
 uses two-cycle packets, takes at most one timeout a cycle, and leaves out the
-payload reads and round-robin fairness. A QP that is NAKed at every boundary
-can hold off the others, and two NAKs within one packet time give the second
-a full packet of latency. These are covered by bench runs or stated as limits.
+payload reads and round-robin fairness. Unlike the RTL, its round-robin pointer
+also moves at a grant from the registered NAK. A QP that is NAKed at every
+boundary can hold off the others, and two NAKs within one packet time give the
+second a full packet of latency. These are covered by bench runs or stated as
+limits.
 
 Project checks
 --------------

@@ -657,6 +657,133 @@
     wait_idle();
   endtask
 
+  // Two QPs owe replays in round-robin order. The lower one is rewound at an
+  // idle output and the upper one is flagged inside that replay. A NAK for a
+  // third QP outside the pair is sampled shift cycles off the edge that leaves it
+  // in the NAK register at the grant edge ending the lower QP's second replay.
+  // A grant from the registered NAK must leave the round-robin pointer where it
+  // was, and a flagged grant must move it.
+  task automatic pointer_round(input int rewound_qp, input int shift, output bit hit);
+    int          flagged_qp;
+    int          nacked_qp;
+    logic [23:0] rewound_oldest;
+    logic [23:0] flagged_oldest;
+    logic [23:0] nacked_psn;
+    longint      last_word;
+    longint      flagged_sample;
+    longint      nak_sample;
+    int          first_index;
+    int          nacked_replay;
+    bit          nacked_flagged;
+    string       sampling;
+    int          expected_qp [$];
+    logic [23:0] expected_psn_order [$];
+    string       expected_reason [$];
+    hit = 0;
+    flagged_qp = rewound_qp + 2;
+    nacked_qp = (rewound_qp + 4) % model.num_qp;
+
+    // room for three full packets before each ring end
+    for (int qp = rewound_qp; qp <= flagged_qp; qp += 2) begin
+      longint room;
+      room = longint'(model.qp_config[qp].ring_size) - model.ring_offset[qp];
+      if (room < 3 * MAX_PAYLOAD) begin
+        void'(queue_fragment(qp, int'(room), KIND_NORMAL));
+        wait_idle();
+        ack_all(qp);
+        wait_idle();
+      end
+    end
+    make_ring_room(nacked_qp, 64);
+
+    // three outstanding PSNs each, one for the NAKed QP, the rewound QP last
+    fill_window(nacked_qp, 1, 64);
+    fill_window(flagged_qp, 3, MAX_PAYLOAD);
+    fill_window(rewound_qp, 3, MAX_PAYLOAD);
+    wait_idle();
+    rewound_oldest = model.limit_seen[rewound_qp] - 24'd3;
+    flagged_oldest = model.limit_seen[flagged_qp] - 24'd3;
+    nacked_psn = model.limit_seen[nacked_qp] - 24'd1;
+    first_index = log_first.size();
+
+    // rewind, then flag the upper QP inside the first replay
+    send_nak(rewound_qp, rewound_oldest);
+    wait_packet_start(rewound_qp, last_word);
+    flagged_sample = last_word - random_range(20, 90);
+    send_nak(flagged_qp, flagged_oldest, 0, int'(flagged_sample - core_cycle - 1));
+
+    // NAK at the end of the rewound QP's second replay; a word due at cycle E is sampled at E + 1
+    wait_core(int'(last_word - core_cycle) + 1);
+    wait_packet_start(flagged_qp, last_word);
+    wait_core(int'(last_word - core_cycle) + 1);
+    wait_packet_start(rewound_qp, last_word);
+    nak_sample = last_word - GRANT_LEAD + shift;
+    send_nak(nacked_qp, nacked_psn, 0, int'(nak_sample - core_cycle - 1));
+    wait_idle();
+
+    nacked_replay = -1;
+    for (int index = first_index; index < log_first.size(); index++)
+      if (nacked_replay < 0 && log_qp[index] == nacked_qp && log_psn[index] == nacked_psn)
+        nacked_replay = index;
+    if (nacked_replay < 0 || log_first.size() - first_index != 7) begin
+      fail($sformatf("QP %0d NAK at %0d: %0d packets after the rewind of QP %0d, expected 7 with QP %0d PSN %06x among them",
+                     nacked_qp, nak_sample, log_first.size() - first_index, rewound_qp, nacked_qp, nacked_psn));
+      ack_all(rewound_qp);
+      ack_all(flagged_qp);
+      ack_all(nacked_qp);
+      wait_idle();
+      return;
+    end
+    hit = log_first[nacked_replay] == nak_sample + GRANT_LEAD + 1;
+    nacked_flagged = !hit && nacked_replay == first_index + 3;
+    sampling = hit ? "granted from its register" : nacked_flagged ? "flagged" : "flagged after the boundary";
+    $display("Pointer round: QP %0d rewound, QP %0d flagged at %0d, QP %0d NAK sampled at %0d (shift %0d), %s",
+             rewound_qp, flagged_qp, flagged_sample, nacked_qp, nak_sample, shift, sampling);
+
+    // expected order of the seven packets
+    expected_qp = '{rewound_qp, flagged_qp, rewound_qp};
+    expected_psn_order = '{rewound_oldest, flagged_oldest, rewound_oldest + 24'd1};
+    expected_reason = '{"the rewind at an idle output", "the flagged QP first",
+                        $sformatf("the grant of flagged QP %0d moves the pointer to it", flagged_qp)};
+    if (hit) begin
+      expected_qp = {expected_qp, nacked_qp, flagged_qp, rewound_qp, flagged_qp};
+      expected_psn_order = {expected_psn_order, nacked_psn, flagged_oldest + 24'd1, rewound_oldest + 24'd2,
+                            flagged_oldest + 24'd2};
+      expected_reason = {expected_reason, "the registered NAK at the boundary",
+                         $sformatf("the grant from QP %0d's registered NAK leaves the pointer at QP %0d", nacked_qp,
+                                   rewound_qp),
+                         "round-robin order", "round-robin order"};
+    end else if (nacked_flagged) begin
+      expected_qp = {expected_qp, nacked_qp, rewound_qp, flagged_qp, flagged_qp};
+      expected_psn_order = {expected_psn_order, nacked_psn, rewound_oldest + 24'd2, flagged_oldest + 24'd1,
+                            flagged_oldest + 24'd2};
+      expected_reason = {expected_reason, "the flagged QP first",
+                         $sformatf("the grant of flagged QP %0d moves the pointer to it", nacked_qp),
+                         "round-robin order", "round-robin order"};
+    end else begin
+      expected_qp = {expected_qp, flagged_qp, nacked_qp, rewound_qp, flagged_qp};
+      expected_psn_order = {expected_psn_order, flagged_oldest + 24'd1, nacked_psn, rewound_oldest + 24'd2,
+                            flagged_oldest + 24'd2};
+      expected_reason = {expected_reason, "round-robin order", "the flagged QP first",
+                         $sformatf("the grant of flagged QP %0d moves the pointer to it", nacked_qp),
+                         "round-robin order"};
+    end
+    foreach (expected_qp[position]) begin
+      int index;
+      index = first_index + position;
+      if (log_qp[index] != expected_qp[position] || log_psn[index] != expected_psn_order[position]) begin
+        fail($sformatf("pointer round, QP %0d NAK %s: packet %0d at %0d is QP %0d PSN %06x, expected QP %0d PSN %06x (%s)",
+                       nacked_qp, sampling, position + 1, log_first[index], log_qp[index], log_psn[index],
+                       expected_qp[position], expected_psn_order[position], expected_reason[position]));
+        break;
+      end
+    end
+    ack_all(rewound_qp);
+    ack_all(flagged_qp);
+    ack_all(nacked_qp);
+    wait_idle();
+  endtask
+
   // Core reset while a fragment of an absent QP is being discarded.
   task automatic reset_in_discard(input int words_before);
     rtx_fragment fragment;
@@ -705,6 +832,21 @@
     open_credit();
     for (int rewound = 0; rewound < model.num_qp; rewound++)
       priority_round(rewound);
+
+    // round-robin pointer after a grant from the registered NAK and after a flagged grant
+    if (model.num_qp < 5)
+      fail($sformatf("%0d QPs, too few to place a NAK outside two QPs owing replays", model.num_qp));
+    else
+      for (int rewound = 0; rewound + 2 < model.num_qp && rewound < 4; rewound++) begin
+        int pointer_hits;
+        pointer_hits = 0;
+        for (int shift = -1; shift <= 1; shift++) begin
+          pointer_round(rewound, shift, hit);
+          pointer_hits += hit;
+        end
+        if (pointer_hits == 0)
+          fail($sformatf("no NAK granted from its register at the boundary in the pointer rounds of QP %0d", rewound));
+      end
 
     // flagged NAK against a NAK registered at the grant edge
     boundary_hits = '{0, 0};
