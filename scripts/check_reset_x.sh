@@ -15,7 +15,7 @@ fail() {
   exit 1
 }
 
-build=build/check_reset
+build=$(dirname "$netlist")/check_reset
 stdcell=${PDK_ROOT:-}/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 sram=${PDK_ROOT:-}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 fault_output=pkt_valid

@@ -18,8 +18,9 @@ case "$fault" in
   *) echo "unknown fault '$fault', expected tie or skip" >&2; exit 2 ;;
 esac
 
-build=build/check_scan
+# Each level keeps its own work folder beside its netlist, so two levels can be checked at once.
 netlist=${NETLIST:-build/rtx_base/6_final.v}
+build=$(dirname "$netlist")/check_scan
 mkdir -p "$build" || fail "cannot create $build"
 [ -f "$netlist" ] || fail "no netlist at $netlist"
 
