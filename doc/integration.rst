@@ -84,8 +84,8 @@ layouts read these drops on the workload run:
 ==============  ==========  ===============  ===============
 Revision        Power       Drop, VDD        Drop, VSS
 ==============  ==========  ===============  ===============
-``rtx_base``    74.25 mW    0.201% (2.4 mV)  0.157% (1.9 mV)
-``rtx_final``   77.69 mW    0.230% (2.8 mV)  0.198% (2.4 mV)
+``rtx_base``    74.34 mW    0.201% (2.4 mV)  0.157% (1.9 mV)
+``rtx_final``   77.78 mW    0.230% (2.8 mV)  0.198% (2.4 mV)
 ==============  ==========  ===============  ===============
 
 The drop in the chip's grid adds to the block's, so the chip's 3% must be

@@ -1,31 +1,35 @@
 Runs of rtx_base
 ================
 
-==========================  ==========  ==========  =========  ===============  ========  ========  ===  ===========
-run                         commit      stage       WNS ns     TNS ns           hold ns   overflow  DRC  utilization
-==========================  ==========  ==========  =========  ===============  ========  ========  ===  ===========
-first RTL, 8 QPs            before      placement   -2.711     -3354            n/a       n/a       n/a  n/a
-8 QPs, repair and density   before      placement   -0.884     -447             n/a       n/a       n/a  n/a
-8 QPs                       67ead02     placement   +0.022     0                -0.458    n/a       n/a  54.4%
-6 QPs, 1080 x 4320          67ead02     placement   -0.033     -0.041           -0.457    n/a       n/a  44.1%
-6 QPs, 1015.2 x 4060.8      1c99973     placement   +0.011     0                -0.452    n/a       n/a  49.9%
-6 QPs, band 100, FastRoute  1c99973+    global rt   n/a        n/a              n/a       5155      n/a  49.9%
-band 140, pin edges moved   1c99973+    routed      -1.103     -11.1            -0.203    0         0    49.9%
-repair in route session     1c99973+    GDS         -0.232     -0.778           +0.016    0         0    49.9%
-first full sign-off         9c0f735     sign-off    -0.743     -20.1            +0.016    0         0    52.4%
-max wire length trial       f7b815f     global rt   n/a        n/a              n/a       541       n/a  52.5%
-repair on FastRoute trial   a7d74b1-    global rt   -0.41      -3.4             -0.64     0         n/a  52.5%
-freeze, 1034.4 x 4137.6     e436891     sign-off    -2.191     -85.0            -0.091    0         0    51.2%
-diodes on global routes     5f5682e-    routed      n/a        n/a              n/a       0         n/a  n/a
-leaf balance, grant fix     5f5682e     sign-off    -0.175     -0.90            +0.011    0         0    51.7%
-repair on routed database   5f5682e+    routed      n/a        n/a              n/a       0         538k n/a
-density 0.55 trial          c458c57-    global rt   -1.62      n/a              n/a       5451      n/a  n/a
-whole-block reroute ECO     562635e-    routed      -0.502     -18.4            +0.061    0         0    n/a
-ECO rounds on that reroute  48f4685     routed      +0.134     0                +0.062    0         0    n/a
-rebuild, ECO stage          a2a883a     routed      -0.130     -0.153           +0.075    0         0    n/a
-shared sources, ECO stage   ddf5feb     routed      -0.648     -52.3            +0.054    0         0    52.6%
-shared sources, sign-off    ddf5feb     sign-off    -0.648     -52.27           +0.054    0         0    52.6%
-==========================  ==========  ==========  =========  ===============  ========  ========  ===  ===========
+==========================  ==========  ==========  =========  ===============  ========  ========  ====  ===========
+run                         commit      stage       WNS ns     TNS ns           hold ns   overflow  DRC   utilization
+==========================  ==========  ==========  =========  ===============  ========  ========  ====  ===========
+first RTL, 8 QPs            before      placement   -2.711     -3354            n/a       n/a       n/a   n/a
+8 QPs, repair and density   before      placement   -0.884     -447             n/a       n/a       n/a   n/a
+8 QPs                       67ead02     placement   +0.022     0                -0.458    n/a       n/a   54.4%
+6 QPs, 1080 x 4320          67ead02     placement   -0.033     -0.041           -0.457    n/a       n/a   44.1%
+6 QPs, 1015.2 x 4060.8      1c99973     placement   +0.011     0                -0.452    n/a       n/a   49.9%
+6 QPs, band 100, FastRoute  1c99973+    global rt   n/a        n/a              n/a       5155      n/a   49.9%
+band 140, pin edges moved   1c99973+    routed      -1.103     -11.1            -0.203    0         0     49.9%
+repair in route session     1c99973+    GDS         -0.232     -0.778           +0.016    0         0     49.9%
+first full sign-off         9c0f735     sign-off    -0.743     -20.1            +0.016    0         0     52.4%
+max wire length trial       f7b815f     global rt   n/a        n/a              n/a       541       n/a   52.5%
+repair on FastRoute trial   a7d74b1-    global rt   -0.41      -3.4             -0.64     0         n/a   52.5%
+freeze, 1034.4 x 4137.6     e436891     sign-off    -2.191     -85.0            -0.091    0         0     51.2%
+diodes on global routes     5f5682e-    routed      n/a        n/a              n/a       0         n/a   n/a
+leaf balance, grant fix     5f5682e     sign-off    -0.175     -0.90            +0.011    0         0     51.7%
+repair on routed database   5f5682e+    routed      n/a        n/a              n/a       0         538k  n/a
+density 0.55 trial          c458c57-    global rt   -1.62      n/a              n/a       5451      n/a   n/a
+whole-block reroute ECO     562635e-    routed      -0.502     -18.4            +0.061    0         0     n/a
+ECO rounds on that reroute  48f4685     routed      +0.134     0                +0.062    0         0     n/a
+rebuild, ECO stage          a2a883a     routed      -0.130     -0.153           +0.075    0         0     n/a
+shared sources, ECO stage   ddf5feb     routed      -0.648     -52.3            +0.054    0         0     52.6%
+shared sources, sign-off    ddf5feb     sign-off    -0.648     -52.27           +0.054    0         0     52.6%
+GRT repair with buffering   b1f380c-    global rt   -0.681     -108.2           n/a       n/a       n/a   n/a
+keep on next-PSN inputs     b1f380c-    placement   +0.34      n/a              n/a       n/a       n/a   n/a
+second ECO pass             b1f380c     routed      -0.617     -41.2            +0.049    0         0     52.6%
+second ECO pass, sign-off   4b58e2f     sign-off    -0.617     -41.24           +0.049    0         0     52.6%
+==========================  ==========  ==========  =========  ===============  ========  ========  ====  ===========
 
 WNS and TNS are clk_core in func at the slow corner. Hold is the worst of
 clk_core in func: before the tree it is the ideal-clock figure at the SRAM
@@ -53,21 +57,28 @@ FastRoute's at the global route stage.
 inputs and its mutants.
 
 ``closure.rst`` records the rebuild of both levels from the shared sources
-(88b58ef) with the ECO stage of ddf5feb, and ``signoff_base.rst`` the base's
-full sign-off run of it (SIGNOFF OPEN: setup, clock pin slew and two slew
-pins).
+(88b58ef) with the ECO stage of ddf5feb. ``closure2.rst`` records the second
+ECO pass on the same routed databases (stage of b1f380c) and the trials
+beside it ("b1f380c-" marks trials on copies of the databases; the keep
+trial's WNS is the worst path to a ``qp_next`` register), and
+``signoff_base.rst`` the base's full sign-off run of it (SIGNOFF OPEN: setup
+only).
 
 Runs of rtx_final
 =================
 
-==========================  ==========  ==========  =========  ===============  ========  ========  ===  ===========
-run                         commit      stage       WNS ns     TNS ns           hold ns   overflow  DRC  utilization
-==========================  ==========  ==========  =========  ===============  ========  ========  ===  ===========
-shared sources              88b58ef     placement   +0.054     0                -0.596    n/a       n/a  n/a
-shared sources              88b58ef     global rt   -0.54      -15.9            -0.25     5629      n/a  n/a
-shared sources, ECO stage   ddf5feb     routed      -0.123     -0.210           +0.055    0         0    54.5%
-==========================  ==========  ==========  =========  ===============  ========  ========  ===  ===========
+==========================  ==========  ==========  =========  ===============  ========  ========  ====  ===========
+run                         commit      stage       WNS ns     TNS ns           hold ns   overflow  DRC   utilization
+==========================  ==========  ==========  =========  ===============  ========  ========  ====  ===========
+shared sources              88b58ef     placement   +0.054     0                -0.596    n/a       n/a   n/a
+shared sources              88b58ef     global rt   -0.54      -15.9            -0.25     5629      n/a   n/a
+shared sources, ECO stage   ddf5feb     routed      -0.123     -0.210           +0.055    0         0     54.5%
+shared sources, sign-off    ddf5feb     sign-off    -0.123     -0.21            +0.055    0         0     54.5%
+second ECO pass             b1f380c     routed      +0.007     0                +0.034    0         0     54.7%
+second ECO pass, sign-off   4b58e2f     sign-off    +0.007     0                +0.034    0         0     54.7%
+==========================  ==========  ==========  =========  ===============  ========  ========  ====  ===========
 
 Overflow at global route is FastRoute's; the route stage's CUGR route had
-none. ``signoff_final.rst`` records the final's full sign-off run.
+none. ``signoff_final.rst`` records the final's full sign-off runs, the last
+of which ended SIGNOFF PASS.
 

@@ -1,56 +1,55 @@
-Full sign-off run of the base rebuild
-=====================================
+Full sign-off run of the base
+=============================
 
-``make signoff-level LEVEL=rtx_base THREADS=8`` rebuilt the base from the
-sources of 88b58ef through the ECO stage of ddf5feb (``closure.rst``), ran the
-project's checks and their bad inputs, and then ``signoff run
-signoff/rtx_base.toml -j 8 --record``. The project's checks passed: scan flush
-of 7,607 flops on 8 chains, reset to known outputs, the floorplan check
-(utilization 52.6%, 1.023 mm2 of cells, 1.202 mm2 of macros, core 4.230 mm2),
-and each bad input failed as it should, the new utilization case at 57.6%
-among them. The verdict was::
+``make signoff-level LEVEL=rtx_base THREADS=8`` ran at commit 4b58e2f on the
+base's layout from the ECO stage of b1f380c (``closure2.rst``; routed database
+of ``closure.rst``, sources of 88b58ef): the project's checks and their bad
+inputs, then ``signoff run signoff/rtx_base.toml -j 8 --record``. The
+project's checks passed: scan flush of 7,607 flops on 8 chains, reset to
+known outputs, and the floorplan check (utilization 52.6%, 1.024 mm2 of cells,
+1.202 mm2 of macros, core 4.230 mm2). Each bad input failed as it should. The
+verdict was::
 
-  SIGNOFF OPEN rtx_base (not signed off): 26 passed; open: slack, clocks, electrical; not applicable: frozen, rebuilt, levels, faults, record
+  SIGNOFF OPEN rtx_base (not signed off): 28 passed; open: slack; not applicable: frozen, rebuilt, levels, faults, record
 
-Passed, among others: lvs, drc, antenna (0 nets), routing, gatesim (24 of
-24), equiv, crossings, hold in both modes at every corner, bench (throughput
-100%, NAK latency 5), coverage (99.8% lines, 99.6% branches), mutants, power
-and ir. The open items, each under its row of ``signoff/pending``:
+An earlier run on the same layout at 015f9ac ended ``SIGNOFF FAIL`` only
+because the base's rows for clock pin slew and slew in ``signoff/pending``
+had nothing left under them. 4b58e2f removed them.
 
-=========================  ==================================================  ==============================================
-item                       figure of the run                                   cause
-=========================  ==================================================  ==============================================
-setup, func, slow          -0.648 ns, 278 of 15,844 endpoints, TNS -52.27 ns   ACK path from ack_data_q to each QP's next
-                           (ack_data_q[33] to u_retransmit.g_qp[5].             PSN, about 30 stages on long nets; the ECO
-                           qp_next[14])                                        stage sizes only
-register clock pin slew    221.7 ps at typical (limit 150), 2 of 7,607 pins,   a leaf that the ECO stage found no leaf with
-                           worst u_retransmit.g_qp[0].qp_next[22]/CLK          room near
-slew, slow                 2 pins, 2.537 ns at _53736_/A1 (limit 2.507)        a driver without a stronger size
-=========================  ==================================================  ==============================================
+The one open item is setup at the slow corner::
 
-Figures of the run, against the last full run of the base
-(``signoff_balance.rst``, RTL ecdc75a):
+  fail setup/func/slow_1p08V_125C: -0.61723 ns (at least 0), ack_data_q[33]$_DFF_PN0_/Q to u_retransmit.g_qp[5].qp_next[14]$_DFFE_PN0P_/D; 259 of 15844 endpoints miss, by 41.24 ns in all
 
-=============================  ====================  ====================
-figure                         this run              balance run
-=============================  ====================  ====================
-setup slack, func, slow        -0.648 ns             -0.175 ns
-setup slack, func, typ / fast  +2.492 / +3.013 ns    +2.434 / +2.934 ns
-setup slack, shift, slow       +3.923 ns             +3.838 ns
-hold slack, func, slow / typ   +0.216 / +0.139 ns    +0.189 / +0.093 ns
-hold slack, fast               +0.054 ns             +0.011 ns
-port register skew, slow       0.306 ns              0.458 ns
-clock pin slew, typical        221.7 ps (2 pins)     178.6 ps (1 pin)
-slew misses, slow              2                     17
-capacitance misses, slow       0                     11
-antenna nets                   0                     237
-cell area                      1.023 mm2             0.986 mm2
-power, workload                74.25 mW              70.7 mW
-static drop, worst rail        0.201% (VDD)          0.198%
-=============================  ====================  ====================
+Its path and cause are those of ``closure2.rst``: about 30 stages from the ACK
+registers to each QP's next PSN, crossing the QP state four times on nets of
+0.28 to 0.48 pF. Its row in ``signoff/pending`` lists the attempts that missed.
 
-The ECO stage closed the capacitance and antenna classes and all but two
-slew pins, and it kept hold positive at every corner. Setup is worse than in
-the balance run because this netlist's placement routes the ACK logic across
-the block (``closure.rst``), and the stage's sizing stops at -0.648 ns, the
-figure that its own extraction gave as well.
+=============================  ====================  =========================
+figure                         this run              ddf5feb run
+=============================  ====================  =========================
+setup slack, func, slow        -0.617 ns (259)       -0.648 ns (278)
+setup TNS, func, slow          -41.24 ns             -52.27 ns
+setup slack, func, typ / fast  +2.460 / +2.981 ns    +2.492 / +3.013 ns
+setup slack, shift, slow       +3.922 ns             +3.923 ns
+hold slack, slow / typ / fast  +0.159 / +0.095 /     +0.216 / +0.139 /
+                               +0.049 ns             +0.054 ns
+register clock pin slew, typ   76.5 ps               221.7 ps (2 pins over)
+worst slew, slow               2.455 ns (limit       2.537 ns (2 pins over)
+                               2.507)
+worst capacitance, slow        595.7 fF at           met
+                               place24009/X (limit
+                               600)
+port register skew, slow       0.326 ns              0.306 ns
+antenna nets                   0                     0
+cell area                      1.024 mm2             1.023 mm2
+power, workload                74.34 mW              74.25 mW
+static drop, VDD / VSS         0.201% / 0.157%       0.201% / 0.157%
+coverage, lines / branches     99.8% / 99.6%         99.8% / 99.6%
+mutants, all / control         29 of 30 / 18 of 20   29 of 30 / 18 of 20
+=============================  ====================  =========================
+
+Bench (all twelve runs, throughput 100%, NAK latency 5), gate-level
+simulation (24 of 24), equivalence, LVS, DRC, routing rules and crossings
+passed. The figures of the run are in ``signoff.csv``. The kit's stricter
+antenna deck (``closure2.rst``) finds one net at 214.3, within the 220 that
+``signoff help closing`` allows, the same net as before the pass.

@@ -1,43 +1,63 @@
 Full sign-off run of the final
 ==============================
 
-``make signoff-level LEVEL=rtx_final THREADS=8`` ran on the final's routed
-database and GDS of ``closure.rst`` (sources of 88b58ef, flow ddf5feb): the
-project's checks and their bad inputs, the pin comparison with the base's
-routed layout and its bad input, and ``signoff run signoff/rtx_final.toml -j 8
---record``. The project's checks passed: scan flush of 7,882 flops on 8
-chains, reset to known outputs, the floorplan check with utilization 54.5%
-(1.105 mm2 of cells, 1.202 mm2 of macros, core 4.230 mm2, ceiling 55%), and
-``make check-pins``::
+``make signoff-level LEVEL=rtx_final THREADS=8`` ran at commit 4b58e2f on the
+final's layout from the ECO stage of b1f380c (``closure2.rst``; routed
+database of ``closure.rst``, sources of 88b58ef): the project's checks and
+their bad inputs, the pin comparison with the base's routed layout and its bad
+input, and ``signoff run signoff/rtx_final.toml -j 8 --record``. The verdict
+was::
+
+  SIGNOFF PASS rtx_final: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+The project's checks passed: scan flush of 7,882 flops on 8 chains, reset to
+known outputs, and the floorplan check with utilization 54.7% (1.112 mm2 of
+cells, 1.202 mm2 of macros, core 4.230 mm2, ceiling 55%). The pin comparison
+read::
 
   PASS pins and outline of build/rtx_final/6_final.odb against build/rtx_base/6_final.odb: 336 pins, 0 differences
+  FAIL pin pkt_data[5]: {Metal2 south 154890 0 155190 1000}, reference {Metal2 south 154410 0 154710 1000}
 
-Its bad input, ``pkt_data[5]`` moved by one track, failed as it should
-(``FAIL pin pkt_data[5]: {Metal2 south 154890 0 155190 1000}, reference
-{Metal2 south 154410 0 154710 1000}``), and so did the utilization case at
-59.5%. The verdict was::
+The second line is the bad input (``pkt_data[5]`` moved by one track), which
+failed as it should, and so did the utilization case at 59.7%.
 
-  SIGNOFF OPEN rtx_final (not signed off): 26 passed; open: antenna, slack, electrical; not applicable: frozen, rebuilt, levels, faults, record
+An earlier run on the same layout at 015f9ac ended ``SIGNOFF FAIL`` with 26
+passed, only because the final's four rows in ``signoff/pending`` (setup,
+slew, capacitance, antenna) had nothing left under them::
 
-Passed, among others: lvs, drc, routing, gatesim (24 of 24), equiv,
-crossings, clocks (clock pin slew 122.1 ps at typical, port skew 0.317 ns),
-hold in both modes at every corner (+0.055 ns at fast), bench (throughput
-100%, NAK latency 5), coverage (99.8% of lines and branches), mutants, goals
-(outline), power (77.69 mW) and ir (0.230%). The open items:
+  fail pending/setup/func/slow_1p08V_125C: nothing fails under the pending row rtx_final:slack:setup/func/slow_1p08V_125C: remove the row
 
-=========================  ==================================================  ==============================================
-item                       figure of the run                                   cause
-=========================  ==================================================  ==============================================
-setup, func, slow          -0.123 ns, 2 of 16,394 endpoints, TNS -0.21 ns      the ECO stage sizes only, and its last round
-                           (u_segmenter.candidate_qp[1] to                     moved it from -0.105 to -0.123 ns
-                           u_retransmit.g_qp[5].qp_next[21])
-slew, slow                 20 pins, worst 3.081 ns at u_replay.chain[104]/D    loads of hold delay cells on long nets
-                           (limit 2.507)
-capacitance, slow          20 pins, worst 476.9 fF at hold32454/X (limit 300)  hold delay cells (sg13g2_dlygate4sd3_1) that
-                                                                               drive long nets, which sizing cannot mend
-antenna                    3 nets: 352.6 and 219.8 on Metal2, 200.3 on Metal4  the last round's diodes and routes
-=========================  ==================================================  ==============================================
+4b58e2f removed the rows, and the run above followed.
 
-The capacitance and slew misses are the case the ECO stage's delay cell swap
-was written for, but the swap acts only on setup paths. Hold delay cells over
-their capacitance limit are left to sizing, which has no stronger delay cell.
+=============================  =========================  =========================
+figure                         this run                   ddf5feb run
+=============================  =========================  =========================
+setup slack, func, slow        +0.007 ns                  -0.123 ns (2 endpoints)
+setup slack, func, typ / fast  +2.348 / +2.821 ns         n/a
+setup slack, shift, slow       +3.514 ns                  n/a
+hold slack, slow / typ / fast  +0.088 / +0.070 /          n/a / n/a / +0.055 ns
+                               +0.034 ns
+register clock pin slew, typ   88.3 ps                    122.1 ps
+slew and capacitance, slow     0 pins over                20 and 20 pins over
+antenna nets                   0                          3
+port register skew, slow       0.330 ns                   0.317 ns
+cell area                      1.112 mm2                  1.105 mm2
+power, workload                77.78 mW                   77.69 mW
+static drop, VDD / VSS         0.230% / 0.198%            0.230% / 0.198%
+coverage, lines / branches     99.8% / 99.8%              99.8% / 99.8%
+mutants, all / control         29 of 30 / 18 of 20        29 of 30 / 18 of 20
+=============================  =========================  =========================
+
+The worst setup path now runs from ``u_retransmit.g_qp[3].qp_distance[2]`` to
+``u_context.credit_limit[95]`` (+0.0068 ns): its launching registers sit below
+QP 3's state gate, which the ECO stage delayed by 0.080 ns within the room of
+exactly these paths. The worst hold path at fast (+0.034 ns) is a scan path
+into ``u_retransmit.g_qp[3].qp_distance[12]/SCD``. Bench (all twelve runs,
+throughput 100%, NAK latency 5), gate-level simulation (24 of 24),
+equivalence, LVS, DRC, routing rules, crossings and the outline goal passed.
+The figures of the run are in ``signoff.csv``.
+
+The kit's stricter antenna deck on the same GDS (``closure2.rst``) marks three
+nets, at 205.7 (Metal3), 200.3 (Metal3) and 200.3 (Metal4), all within the
+220 that ``signoff help closing`` allows. The two nets over 220 of the
+ddf5feb layout are gone.
