@@ -187,6 +187,19 @@ Each net is marked at two gates and again at every layer above the one that
 breaks it. The base's net is the one of ``closure.rst``. The final's two nets
 over 220 of the earlier layout are gone.
 
+Hand-off views
+--------------
+
+``make handoff`` built the views of both levels from these layouts (not
+committed). Each timing model session loads one corner and reads the flow's
+own extraction. The base's sessions read setup -0.60 ns at slow and hold
++0.04 ns at fast, the final's +0.02 ns and -0.00 ns. The final's fast figure
+is the internal path from ``u_csr.response_data[5]`` (``clk_core``) to
+``u_csr.s_axi_rdata[5]`` (``clk_axi``), which the sign-off run, with its own
+extraction, reads at +0.056 ns. Internal paths are not part of the model's
+arcs, so the model is not affected; the difference between the two
+extractions on that path was not examined further.
+
 Trials that were not kept
 -------------------------
 

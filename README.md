@@ -10,11 +10,14 @@ in a 1:4 outline of 1034.4 x 4137.6 um with the SRAM stack on the east edge,
 in two revisions with the same outline and pins: `rtx_base` for chip
 integration and `rtx_final`, which adds per-QP transmit pacing, for tapeout.
 
-<img src="runs/closure_base_final.png" alt="rtx_base routed, north up: the SRAM stack on the east edge, main logic in the south" width="120">
+<img src="runs/closure2_final_final.png" alt="rtx_final routed, north up: the SRAM stack on the east edge, main logic in the south" width="120">
 
-**This commit is release 1.0 (tag `v1.0`). Its layouts and figures come from the flow of ddf5feb on the sources of 88b58ef. Neither level is signed off.** Both levels were rebuilt from the same sources and signed off as far as they go (runs/signoff_base.rst, runs/signoff_final.rst). `rtx_base` ends `SIGNOFF OPEN` with setup at -0.648 ns on the ACK path, two register clock pins at 221.7 ps and two slew pins over the limit; 26 checks pass, LVS, DRC, antennas and hold among them. `rtx_final` ends `SIGNOFF OPEN` with setup at -0.123 ns on two endpoints, 20 slew and 20 capacitance pins at hold delay cells, and 3 antenna nets; it fits the base's outline at 54.5% with every pin identical. Each open item is a row of `signoff/pending` with its best figure and cause.
-A clean clone of afea151 ran the test command `make ci` with an empty HOME
-at 4 threads: 11 steps passed, 0 failed, in about 24 minutes.
+**This commit is release 1.1 (tag `v1.1`). Its layouts come from the ECO stage of b1f380c on the routed databases of the flow of ddf5feb and the sources of 88b58ef, and its sign-off runs ran at 4b58e2f. `rtx_final` is signed off: `SIGNOFF PASS`, 29 checks passed (runs/signoff_final.rst). `rtx_base` is not: it ends `SIGNOFF OPEN` with setup at -0.617 ns on the ACK path (259 of 15,844 endpoints) and every other check passed (runs/signoff_base.rst).** The open item is a row of `signoff/pending` with its best figure, its cause and the attempts that missed. Release 1.0 (tag `v1.0`, 4cad75c) had neither level signed off (runs/release.rst keeps its release runs).
+
+The final fits the base's outline at 54.7% with every pin identical (`make check-pins`: 336 pins, 0 differences).
+A clean clone of 4b58e2f ran the test command `make ci` with an empty HOME
+at 4 threads beside the two release runs: 11 steps passed, 0 failed, in about
+26 minutes. The later commits change only records and documents.
 
 RTL freeze is declared at commit 0f10ec5. From there on an RTL change needs a
 reason from a report, a review finding or a failing test, written in its
@@ -34,54 +37,69 @@ both levels.
 
 ## Targets and results
 
-Figures of this release come from the rebuild of both levels from the sources
-of 88b58ef with the flow of ddf5feb (runs/closure.rst), unless the row names
-another run. "Stage" figures are the ECO stage's own extraction, not a
-sign-off run.
+Figures of this release come from the full sign-off runs of 4b58e2f on the
+layouts of the second ECO pass (runs/closure2.rst, ECO stage b1f380c), unless
+the row names another run. "Stage" figures are the ECO stage's own extraction.
 
 | target | specification | `rtx_base` | `rtx_final` | run | commit |
 |---|---|---|---|---|---|
-| core clock 120 MHz, routed, slow corner, 5% OCV | no negative slack | -0.648 ns, 278 of 15,844 endpoints, TNS -52.27 ns (open) | -0.123 ns, 2 of 16,394 endpoints, TNS -0.21 ns (open) | runs/closure.rst, sign-off runs | ddf5feb |
-| core clock after the ECO stage (stage's own extraction) | no negative slack | -0.648 ns (TNS -52 ns), from -2.530 ns | -0.123 ns (TNS -0.21 ns), from -2.415 ns | runs/closure.rst | flow ddf5feb |
-| hold, fast corner | no negative slack | +0.054 ns | +0.055 ns | sign-off runs | ddf5feb |
-| ingress clock 80 MHz, AXI clock 60 MHz | no negative slack | met in both modes at all corners | met in both modes at all corners | sign-off runs | ddf5feb |
-| slew and capacitance, slow | within Liberty limits | 2 slew pins at 2.537 ns (limit 2.507), capacitance met (open) | 20 slew pins (worst 3.081 ns) and 20 capacitance pins (worst 476.9 fF) at slow (open) | sign-off runs | ddf5feb |
-| register clock pin slew, typical | 150 ps | 221.7 ps on 2 of 7,607 pins (open) | 122.1 ps | sign-off runs | ddf5feb |
-| antennas | clean | 0 nets; stricter deck: one net at 214.3, within 220 | 3 nets (open); stricter deck: two nets over 220 on Metal2 | sign-off runs | ddf5feb |
-| LVS, DRC, routing rules | clean | clean | clean | sign-off runs | ddf5feb |
-| static IR drop, workload power | 3% per rail | 0.201% (VDD), 0.157% (VSS) at 74.25 mW | 0.230% (VDD), 0.198% (VSS) at 77.69 mW | sign-off runs | ddf5feb |
-| utilization, routed (project's check) | 51% at RTL freeze, final at most 55% | 52.6% | 54.5% | make checks | ddf5feb |
-| outline and pins | final identical to base | 1034.4 x 4137.6 um, 336 pins | identical: 336 pins, 0 differences; one pin moved by a track fails | make check-pins | ddf5feb |
-| logic cells (synthesis) | about 29,000 (base), about 31,300 (final) | 36,713 | 40,260 | runs/closure.rst, *Fragment sender specification*, Pacer design | 88b58ef |
-| throughput | 100% | 100% | 100% | runs/pacing_bench.rst | 6da5c10 |
-| NAK to first replayed word | at most 6 cycles | 5 cycles | 5 cycles | runs/pacing_bench.rst | 6da5c10 |
-| mutants, default draw | 85% and 70% | 29 of 30, 18 of 20 | 29 of 30, 18 of 20 | runs/mutants.rst | 482e9a0 |
+| core clock 120 MHz, routed, slow corner, 5% OCV | no negative slack | -0.617 ns, 259 of 15,844 endpoints, TNS -41.24 ns (open) | +0.007 ns | runs/signoff_base.rst, runs/signoff_final.rst | 4b58e2f |
+| core clock after the ECO stage (stage's own extraction) | no negative slack | -0.617 ns (TNS -41 ns), from -2.530 ns | +0.007 ns, from -2.415 ns | runs/closure2.rst | b1f380c |
+| hold, fast corner | no negative slack | +0.049 ns | +0.034 ns | sign-off runs | 4b58e2f |
+| ingress clock 80 MHz, AXI clock 60 MHz | no negative slack | met in both modes at all corners | met in both modes at all corners | sign-off runs | 4b58e2f |
+| slew and capacitance, slow | within Liberty limits | met (worst slew 2.455 ns, limit 2.507) | met | sign-off runs | 4b58e2f |
+| register clock pin slew, typical | 150 ps | 76.5 ps | 88.3 ps | sign-off runs | 4b58e2f |
+| antennas | clean | 0 nets; stricter deck: one net at 214.3, within 220 | 0 nets; stricter deck: three nets at 200.3 to 205.7, within 220 | sign-off runs, runs/closure2.rst | 4b58e2f |
+| LVS, DRC, routing rules | clean | clean | clean | sign-off runs | 4b58e2f |
+| static IR drop, workload power | 3% per rail | 0.201% (VDD), 0.157% (VSS) at 74.34 mW | 0.230% (VDD), 0.198% (VSS) at 77.78 mW | sign-off runs | 4b58e2f |
+| utilization, routed (project's check) | 51% at RTL freeze, final at most 55% | 52.6% | 54.7% | make checks | 4b58e2f |
+| outline and pins | final identical to base | 1034.4 x 4137.6 um, 336 pins | identical: 336 pins, 0 differences; one pin moved by a track fails | make check-pins | 4b58e2f |
+| logic cells (sign-off's count of the synthesised netlist) | about 29,000 (base), about 31,300 (final) | 36,991 | 40,490 | sign-off runs, *Fragment sender specification*, Pacer design | 4b58e2f |
+| throughput | 100% | 100% | 100% | sign-off runs | 4b58e2f |
+| NAK to first replayed word | at most 6 cycles | 5 cycles | 5 cycles | sign-off runs | 4b58e2f |
+| mutants, default draw | 85% and 70% | 29 of 30, 18 of 20 | 29 of 30, 18 of 20 | sign-off runs | 4b58e2f |
 | mutants, seed 2 | 85% and 70% | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 | runs/mutants.rst | 482e9a0 |
-| coverage | 90% of lines and branches | 99.8% lines, 99.6% branches | 99.8% lines, 99.8% branches | sign-off runs | ddf5feb |
+| coverage | 90% of lines and branches | 99.8% lines, 99.6% branches | 99.8% lines, 99.8% branches | sign-off runs | 4b58e2f |
 | base from the shared sources | same logic as before pacing | equivalent to eaa46cd (26,759 cells proven) | n/a | make base-equivalence | aaab628 |
-| sign-off | SIGNOFF PASS | SIGNOFF OPEN: 26 passed; open slack, clocks, electrical | SIGNOFF OPEN: 26 passed; open antenna, slack, electrical | runs/signoff_base.rst, runs/signoff_final.rst | ddf5feb |
-| release bars | signoff run --release | SIGNOFF FAIL: 27 passed; failed slack, clocks, electrical | SIGNOFF FAIL: 27 passed; failed antenna, slack, electrical | runs/release.rst | ddf5feb |
+| sign-off | SIGNOFF PASS | SIGNOFF OPEN: 28 passed; open slack | SIGNOFF PASS: 29 passed | runs/signoff_base.rst, runs/signoff_final.rst | 4b58e2f |
+| release bars | signoff run --release | SIGNOFF FAIL: 29 passed; failed slack | SIGNOFF PASS: 30 passed | runs/release.rst | da2d889 |
 
 ## Known weaknesses
 
-* Setup of the base misses on the ACK path (stage figure -0.648 ns, TNS
-  -52 ns): about 30 stages from the ACK registers at the south pins to each
-  QP's next PSN, on nets of 0.28 to 0.51 pF, with the capture clock 0.27 ns
-  ahead of the launch (runs/closure.rst). The ECO stage sizes only, so it has
-  nothing left to take there. A register stage on that path or a placement of
-  the ACK logic beside the QP state are the candidates, and neither was tried.
-* The ECO stage has no buffering that routes clean. Rounds with
-  `repair_design` stood at 93 to 155 Metal4 shorts in the router, and the
-  resizer's own buffering stopped on RSZ-0074. Which edit made the shorts was
-  narrowed down by trials (diodes alone and delay cell swaps alone route
-  clean) but not pinned down. The final's 20 slew and 20 capacitance pins
-  wait on it.
+* Setup of the base misses on the ACK path (-0.617 ns, TNS -41.24 ns): about
+  30 stages from the ACK registers to each QP's next PSN, crossing the QP
+  state four times on nets of 0.28 to 0.48 pF (runs/closure2.rst). The ECO
+  stage's sizing, buffering at the driver and later clock gates took it from
+  -2.530 ns to -0.617 ns. Buffering at the global route stage and a keep on
+  the next-PSN candidates were tried and gave too little. The state gates of
+  the QPs have no room for a later clock, since the paths that those
+  registers launch to the scheduler miss or nearly miss too. A register stage
+  on the ACK path, at one cycle of NAK latency (5 of the 6 allowed), is the
+  remaining candidate and was not tried.
+* The final's margins are thin: setup +0.007 ns and hold +0.034 ns at fast,
+  the second on a scan path. The ECO stage's later gate clocks trade setup
+  between the paths into and out of the gated registers, so the final's worst
+  path is now one that QP 3's state registers launch.
+* The ECO stage buffers only with `insert_buffer` at a driver, a gate or a
+  clock gate, which routed clean in every round. Rounds with `repair_design`
+  stood at 93 to 155 Metal4 shorts in the router, and the resizer's own
+  buffering stopped on RSZ-0074, so neither is used. The cause of the shorts
+  was narrowed down but not found.
 * The global route stage repairs on FastRoute's routes, which overflow by
   5,444 (base) and 5,629 (final) over the south logic, while the route stage
-  routes with CUGR around that congestion. Setup read -0.83 and -0.54 ns
-  there and -2.53 and -2.42 ns once routed. Register clock arrivals of the
-  base spread from 2.06 to 3.03 ns at slow, and the clock tree stage added
-  1,372 hold buffers, which hold repair puts at the driver of long nets.
+  routes with CUGR around that congestion. Its hold repair reads -0.56 ns on
+  the base where the tree stage read +0.12 ns and the routed block +0.034 ns,
+  so it adds hold buffers that the routed block does not need. Routed clock
+  arrivals of the base's register tree spread with a standard deviation of
+  0.363 ns against 0.119 ns estimated after the tree, early in the south and
+  late in the north (runs/closure2.rst).
+* The final's fast timing model session reads hold at -0.00 ns on an
+  internal path into `u_csr.s_axi_rdata[5]`, which the sign-off run reads at
+  +0.056 ns (runs/closure2.rst). The two extractions differ on it; the cause
+  was not examined.
+* The final's round 0 of the ECO stage touched 4,380 nets, so the whole block
+  was routed again inside its guides. It ended clean, but the stage's limit of
+  3,000 nets decides between two routes whose slack can differ.
 * The pacing bench cannot see the core cycle in which a pacing write lands,
   so it accepts every landing between the write's handshake and its response
   (*Fragment sender specification*, Rules seen at the ports).
@@ -90,20 +108,18 @@ sign-off run.
   reasoning in runs/mutants.rst, as do the three survivors of the default
   draw. A core reset shorter than 12.5 ns in `scan_mode` during a flush may
   leave the flush waiting for good; no run has tried it.
-* A grant taken from the registered NAK does not move the round-robin
-  pointer. The specification does not say whether it should.
+* The pipeline model moves its round-robin pointer at a grant from the
+  registered NAK, and the RTL does not (*Interface of the fragment sender*,
+  Scheduling, latency and throughput). The `priority` bench run checks the
+  RTL's order after both kinds of grant; the model was not changed.
 * No run shows a torn capture at an asynchronous reset assertion (review
   case 15); the design review says what would show it.
-* The kit's stricter antenna deck (run by hand, runs/closure.rst) finds one
-  net of the base at 214.3, within the 220 allowed, and two nets of the final
-  over it on Metal2 (353.3 and 221.1).
-* Hold delay cells of the final drive long nets past their capacitance limit;
-  the ECO stage swaps delay cells only on setup paths.
 * `make signoff` was not run end to end from an empty build folder for this
   release. Its layouts come from `make` runs of the committed flow, whose
-  stages rerun on any change of their inputs' content, and from sign-off runs
-  started by `make signoff-level`; the ECO stage changed three times while
-  they ran, and each change reran the stage from its routed database.
+  stages rerun on any change of their inputs' content: the routed databases
+  from the flow of ddf5feb and the ECO stage from b1f380c, which reran both
+  levels' stages from their routed databases. The sign-off runs were started
+  by `make signoff-level`.
 
 ## Building and testing
 
