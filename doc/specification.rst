@@ -688,7 +688,7 @@ inputs stop.
 Run                        Result            States      Time
 =========================  ================  ==========  ============
 gbn_messages               no error          3,125,856   100 to 116 s
-gbn_pipeline               no error          305,252     166 to 180 s
+gbn_pipeline               no error          322,652     173 s
 model-fault, four copies   all four caught               8 s
 =========================  ================  ==========  ============
 
@@ -722,9 +722,9 @@ disabled and absent QPs and head discards. The message model keeps one ACK or
 NAK in flight and credit of 0, 1 or unlimited. The pipeline model shifts each
 QP's PSNs so that oldest is 0 (PSN wrap is covered by the message model only),
 uses two-cycle packets, takes at most one timeout a cycle, and leaves out the
-payload reads and round-robin fairness. Unlike the RTL, its round-robin pointer
-also moves at a grant from the registered NAK. A QP that is NAKed at every
-boundary can hold off the others, and two NAKs within one packet time give the
+payload reads and round-robin fairness. Like the RTL, its round-robin pointer
+stays where it was at a grant from the registered NAK. A QP that is NAKed at
+every boundary can hold off the others, and two NAKs within one packet time give the
 second a full packet of latency. These are covered by bench runs or stated as
 limits.
 

@@ -40,7 +40,7 @@ var
   slot: array [qp_t] of array [slot_t] of slot_entry_t;
   grant: grant_t;                  -- held for the header cycle only
   remaining: 0..PACKET_CYCLES;     -- cycles left of the packet on the output
-  round_robin: qp_t;               -- last QP granted
+  round_robin: qp_t;               -- last QP granted outside a parallel NAK grant
   quiet: boolean;                  -- no more words, timeouts, fragments or link stalls, model only
 
 -- PSN ARITHMETIC
@@ -260,7 +260,10 @@ ruleset word_qp: qp_or_none_t;
 
     -- output, grant register and slot table
     if granted != NONE then
-      round_robin := granted;
+      -- a grant in parallel with the rewind is no round-robin turn
+      if !parallel then
+        round_robin := granted;
+      end;
       remaining := PACKET_CYCLES;
       grant.qp := granted;
       grant.psn := grant_psn;

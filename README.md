@@ -108,10 +108,6 @@ the row names another run. "Stage" figures are the ECO stage's own extraction.
   reasoning in runs/mutants.rst, as do the three survivors of the default
   draw. A core reset shorter than 12.5 ns in `scan_mode` during a flush may
   leave the flush waiting for good; no run has tried it.
-* The pipeline model moves its round-robin pointer at a grant from the
-  registered NAK, and the RTL does not (*Interface of the fragment sender*,
-  Scheduling, latency and throughput). The `priority` bench run checks the
-  RTL's order after both kinds of grant; the model was not changed.
 * No run shows a torn capture at an asynchronous reset assertion (review
   case 15); the design review says what would show it.
 * `make signoff` was not run end to end from an empty build folder for this
