@@ -17,7 +17,8 @@ integration and `rtx_final`, which adds per-QP transmit pacing, for tapeout.
 The final fits the base's outline at 54.7% with every pin identical (`make check-pins`: 336 pins, 0 differences).
 A clean clone of 4b58e2f ran the test command `make ci` with an empty HOME
 at 4 threads beside the two release runs: 11 steps passed, 0 failed, in about
-26 minutes. The later commits change only records and documents.
+26 minutes. The later commits change only records, documents and the
+protocol model, which CI does not run.
 
 RTL freeze is declared at commit 0f10ec5. From there on an RTL change needs a
 reason from a report, a review finding or a failing test, written in its
