@@ -15,10 +15,10 @@ integration and `rtx_final`, which adds per-QP transmit pacing, for tapeout.
 **This commit is release 1.1 (tag `v1.1`). Its layouts come from the ECO stage of b1f380c on the routed databases of the flow of ddf5feb and the sources of 88b58ef, and its sign-off runs ran at 4b58e2f. `rtx_final` is signed off: `SIGNOFF PASS`, 29 checks passed (runs/signoff_final.rst). `rtx_base` is not: it ends `SIGNOFF OPEN` with setup at -0.617 ns on the ACK path (259 of 15,844 endpoints) and every other check passed (runs/signoff_base.rst).** The open item is a row of `signoff/pending` with its best figure, its cause and the attempts that missed. Release 1.0 (tag `v1.0`, 4cad75c) had neither level signed off (runs/release.rst keeps its release runs).
 
 The final fits the base's outline at 54.7% with every pin identical (`make check-pins`: 336 pins, 0 differences).
-A clean clone of 4b58e2f ran the test command `make ci` with an empty HOME
-at 4 threads beside the two release runs: 11 steps passed, 0 failed, in about
-26 minutes. The later commits change only records, documents and the
-protocol model, which CI does not run.
+A clean clone of 04e6861 ran the test command `make ci` through `.ci/run`
+with an empty HOME at the default 8 threads: 11 steps passed, 0 failed, in
+about 22 minutes. An earlier clone of 4b58e2f at 4 threads, beside the two
+release runs, passed the same 11 steps in about 26 minutes.
 
 RTL freeze is declared at commit 0f10ec5. From there on an RTL change needs a
 reason from a report, a review finding or a failing test, written in its
