@@ -187,6 +187,16 @@ proc buffer_antenna_pins {pins round} {
 # needs no new net. A driver with no stronger size (hold delay cells drove 0.48 pF with 3.1 ns edges
 # in the final's rebuild, and two base drivers stayed at 2.54 ns) gets a buffer at its output that
 # takes the net, as a slow stage does below; the delay that it adds lies on the hold side.
+# The next stronger size of a cell in its family, or "" where there is none.
+proc stronger_master {master} {
+  if {[$master isBlock] || ![regexp {^(.*_)(\d+)$} [$master getName] -> family strength]} { return "" }
+  foreach step {2 4 8 16} {
+    set stronger [[ord::get_db] findMaster $family[expr {$strength * $step}]]
+    if {$stronger ne "NULL"} { return $stronger }
+  }
+  return ""
+}
+
 proc upsize_electrical {round} {
   set block [ord::get_db_block]
   set units [$block getDbUnitsPerMicron]
@@ -262,7 +272,7 @@ proc unhold_setup_paths {margin} {
 # global route stage read, from a cell that may have no stronger size (a221oi_1 drove 0.07 pF with a
 # 1.44 ns edge on the same path). A buffer at the driver takes the net. The repair reads the old
 # net's parasitics until the round's check extracts the new ones.
-proc buffer_slow_stages {margin slew_limit round} {
+proc buffer_slow_stages {margin slew_limit round {tag ""} {weak_only 0}} {
   set block [ord::get_db_block]
   set units [$block getDbUnitsPerMicron]
   set buffered {}
@@ -272,13 +282,14 @@ proc buffer_slow_stages {margin slew_limit round} {
       set iterm [sta::sta_to_db_pin $pin]
       if {$iterm eq "NULL" || ![$iterm isOutputSignal]} continue
       if {[get_property $pin slew_max] < $slew_limit} continue
+      if {$weak_only && [stronger_master [[$iterm getInst] getMaster]] ne ""} continue
       set net [$iterm getNet]
       if {[dict exists $buffered [$net getName]] || [$net getSigType] ne "SIGNAL"} continue
       set index [dict size $buffered]
       dict set buffered [$net getName] 1
       lassign [[$iterm getInst] getLocation] x y
-      insert_buffer -buffer_cell sg13g2_buf_4 -net [$pin net] -buffer_name eco_buffer_${round}_$index \
-        -net_name eco_net_${round}_$index -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]]
+      insert_buffer -buffer_cell sg13g2_buf_4 -net [$pin net] -buffer_name eco_buffer_${round}${tag}_$index \
+        -net_name eco_net_${round}${tag}_$index -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]]
     }
   }
   return [dict size $buffered]
@@ -375,6 +386,231 @@ proc delay_clock_gates {round setup_margin hold_margin} {
   return $delayed
 }
 
+# A register below a clock buffer can be clocked ahead of the register that launches into it, as
+# below a clock gate: the base's ACK path captured u_retransmit.g_qp[5].qp_next[14] 0.27 ns ahead of
+# its launch, on last-level nets of the QP state gates whose registers had -0.50 ns of setup into
+# them and +0.53 ns out of them, while the paths out of the gate's other registers had none to
+# spare. Such a net gets buffers ahead of its driver's input, within the same rooms as a gate.
+proc delay_clock_leaves {round setup_margin hold_margin} {
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  sta::worst_slack_cmd max
+  set late {}
+  foreach path [find_timing_paths -path_delay max -group_path_count 2000 -endpoint_path_count 1 -slack_max 0] {
+    set cell [get_cells -of_objects [get_property $path endpoint]]
+    set clock_pin [get_pins -quiet [get_full_name $cell]/CLK]
+    if {$clock_pin eq ""} continue
+    set net [sta::sta_to_db_net [$clock_pin net]]
+    set driver [balance_driver $net]
+    if {$driver eq "" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} continue
+    set slack [get_property $path slack]
+    set name [$net getName]
+    if {![dict exists $late $name] || $slack < [dict get $late $name]} { dict set late $name $slack }
+  }
+  set delayed 0
+  dict for {name capture} $late {
+    set net [$block findNet $name]
+    set leaf [[balance_driver $net] getInst]
+    # The tree builder's dummy loads (clkload*) and antenna diodes ride along; a net that drives
+    # anything else, such as another clock buffer, is left alone.
+    set own {}
+    set names {}
+    set other_loads 0
+    foreach iterm [balance_loads $net] {
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[[$iterm getMTerm] getName] eq "CLK" && ![[$inst getMaster] isBlock] && [$inst findITerm D] ne "NULL"} {
+        lappend own [get_cells [$inst getName]]
+        dict set names [$inst getName] 1
+      } elseif {$master ne "sg13g2_antennanp" && !([string match clkload* [$inst getName]] && [string match sg13g2_inv_* $master])} {
+        incr other_loads
+      }
+    }
+    if {![llength $own] || $other_loads} continue
+    set others [all_outputs]
+    foreach cell [all_registers] {
+      if {![dict exists $names [get_full_name $cell]]} { lappend others $cell }
+    }
+    set launch [worst_path_slack -from $own -to $others -path_delay max]
+    set functional {}
+    foreach pin [get_pins -of_objects $own -filter "direction == input"] {
+      if {[lsearch -exact {CLK SCD SCE} [get_property $pin lib_pin_name]] < 0} { lappend functional $pin }
+    }
+    set hold [worst_path_slack -from [concat $others [all_inputs]] -to $functional -path_delay min]
+    set room [expr {min($launch - $setup_margin, $hold - $hold_margin, -$capture + $setup_margin)}]
+    # Registers at the ports stay inside sign-off's allowance, as in advance_port_registers.
+    set latest 0.0
+    set at_port 0
+    foreach iterm [balance_loads $net] {
+      set inst [$iterm getInst]
+      if {![dict exists $names [$inst getName]]} continue
+      set latest [expr {max($latest, [balance_pin_arrival [get_pins [$inst getName]/CLK]])}]
+      if {[fed_by_port [$inst findITerm D]] || [drives_port [$inst findITerm Q]]} { set at_port 1 }
+    }
+    if {$at_port} { set room [expr {min($room, $::eco_port_ceiling - $latest)}] }
+    puts [format "eco: clock net $name: capture %.3f, launch to others %.3f, hold into it %.3f ns" $capture $launch $hold]
+    if {$room < 0.075} continue
+    sta::worst_slack_cmd max
+    set input [get_pins [$leaf getName]/A]
+    set sink [get_pins -of_objects [lindex $own 0] -filter "lib_pin_name == CLK"]
+    set start [balance_pin_arrival $sink]
+    lassign [$leaf getLocation] x y
+    set count 0
+    set step 0.0
+    while {$count < 8 && $step <= $room} {
+      set buffer_name eco_leaf_delay_${round}_$::leaf_delays
+      insert_buffer -buffer_cell sg13g2_buf_2 -net [get_nets -of_objects $input] -load_pins $input \
+        -buffer_name $buffer_name -net_name eco_leaf_clock_${round}_$::leaf_delays \
+        -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]]
+      lappend ::spanned eco_leaf_clock_${round}_$::leaf_delays
+      incr ::leaf_delays
+      incr count
+      sta::worst_slack_cmd max
+      set added [expr {[balance_pin_arrival $sink] - $start}]
+      set step [expr {$added + $added / $count}]
+    }
+    puts [format "eco: clock net $name delayed %.3f ns at slow by %d buffers" $added $count]
+    incr delayed
+  }
+  return $delayed
+}
+
+# Whether a pin's net comes from an input port through buffers and delay cells only.
+proc fed_by_port {iterm} {
+  if {$iterm eq "NULL"} { return 0 }
+  set net [$iterm getNet]
+  for {set depth 0} {$net ne "NULL" && $depth < 20} {incr depth} {
+    if {[llength [$net getBTerms]]} { return 1 }
+    set driver [balance_driver $net]
+    if {$driver eq ""} { return 0 }
+    set inst [$driver getInst]
+    if {![regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]} { return 0 }
+    set net [[$inst findITerm A] getNet]
+  }
+  return 0
+}
+
+# Whether a pin's net reaches an output port through buffers only.
+proc drives_port {iterm} {
+  if {$iterm eq "NULL"} { return 0 }
+  set nets [list [$iterm getNet]]
+  for {set depth 0} {[llength $nets] && $depth < 20} {incr depth} {
+    set next {}
+    foreach net $nets {
+      if {$net eq "NULL"} continue
+      if {[llength [$net getBTerms]]} { return 1 }
+      foreach load [balance_loads $net] {
+        set inst [$load getInst]
+        if {[regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]} { lappend next [[$inst findITerm X] getNet] }
+      }
+    }
+    set nets $next
+  }
+  return 0
+}
+
+proc port_registers {} {
+  set registers {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set data [$inst findITerm D]
+    if {$data eq "NULL" || [$inst findITerm CLK] eq "NULL" || [[$inst getMaster] isBlock]} continue
+    if {![fed_by_port $data]} continue
+    set cell [get_cells [$inst getName]]
+    # A register that starts no timed path (find_timing_paths fails on it) launches nothing to mend.
+    if {[catch {worst_path_slack -from $cell -path_delay max} slack]} continue
+    if {$slack < 0} { lappend registers [$inst getName] }
+  }
+  return $registers
+}
+
+# A register that only the ports feed can be clocked earlier when the paths that it launches miss
+# setup: the base's ACK registers launched the ACK path at 2.34 ns at slow, against a mean register
+# arrival of 2.43 ns, with 2.0 ns of setup to spare on their port inputs. Sign-off allows registers
+# on port paths 0.5 ns from the mean arrival at each corner (its clocks check); the registers keep
+# the skew margin inside that at slow, where arrivals spread most. The registers of one clock net
+# move to a new buffer of the same cell as its driver, hung higher in the tree, on the highest net
+# whose arrival keeps them inside the room; the buffer sits at their centre.
+proc advance_port_registers {round setup_margin skew_margin} {
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  sta::worst_slack_cmd max
+  set floor [expr {[mean_clock_arrival clk_core slow] - 0.5 + $skew_margin}]
+  set by_net {}
+  foreach name [port_registers] {
+    set pin [get_pins $name/CLK]
+    dict lappend by_net [[sta::sta_to_db_net [$pin net]] getName] $name
+  }
+  set advanced 0
+  dict for {net_name names} $by_net {
+    set net [$block findNet $net_name]
+    set driver [balance_driver $net]
+    if {$driver eq "" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} continue
+    set cells {}
+    foreach name $names { lappend cells [get_cells $name] }
+    set clock_pins [get_pins -of_objects $cells -filter "lib_pin_name == CLK"]
+    set need [expr {$setup_margin - [worst_path_slack -from $cells -path_delay max]}]
+    set room_in [expr {[worst_path_slack -to $cells -path_delay max] - $setup_margin}]
+    set earliest 1e9
+    foreach pin $clock_pins { set earliest [expr {min($earliest, [balance_pin_arrival $pin])}] }
+    set room [expr {min($need, $room_in, $earliest - $floor)}]
+    puts [format "eco: port registers on $net_name (%d): need %.3f, input room %.3f, earliest %.3f, floor %.3f ns" \
+      [llength $names] $need $room_in $earliest $floor]
+    if {$room < 0.1} continue
+    # Nets up the tree with the arrival at the input of the buffer that each drives.
+    set leaf [$driver getInst]
+    set leaf_input [balance_pin_arrival [get_pins [$leaf getName]/A]]
+    set chosen ""
+    set chosen_input ""
+    set chosen_gain 0.0
+    set inst $leaf
+    while {1} {
+      set above [[$inst findITerm A] getNet]
+      if {$above eq "NULL"} break
+      set upper [balance_driver $above]
+      if {$upper eq "" || ![string match sg13g2_buf_* [[[$upper getInst] getMaster] getName]]} break
+      set inst [$upper getInst]
+      set above_net [[$inst findITerm A] getNet]
+      if {$above_net eq "NULL"} break
+      set gain [expr {$leaf_input - [balance_pin_arrival [get_pins [$inst getName]/A]]}]
+      if {$gain > $room} break
+      set chosen $above_net
+      set chosen_input [get_pins [$inst getName]/A]
+      set chosen_gain $gain
+    }
+    if {$chosen eq "" || $chosen_gain < 0.1} continue
+    set sum_x 0
+    set sum_y 0
+    foreach name $names {
+      lassign [[$block findInst $name] getLocation] x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    set x [expr {double($sum_x) / [llength $names] / $units}]
+    set y [expr {double($sum_y) / [llength $names] / $units}]
+    foreach name $names {
+      set sink [[$block findInst $name] findITerm CLK]
+      $sink disconnect
+      $sink connect $chosen
+    }
+    set buffer_name eco_port_clock_${round}_$::port_advances
+    insert_buffer -buffer_cell [[$leaf getMaster] getName] -net [get_nets -of_objects $chosen_input] \
+      -load_pins [get_pins -of_objects $cells -filter "lib_pin_name == CLK"] \
+      -buffer_name $buffer_name -net_name eco_port_clock_net_${round}_$::port_advances -location [list $x $y]
+    lappend ::spanned [$chosen getName] eco_port_clock_net_${round}_$::port_advances
+    incr ::port_advances
+    sta::worst_slack_cmd max
+    set earliest_after 1e9
+    foreach pin [get_pins -of_objects $cells -filter "lib_pin_name == CLK"] {
+      set earliest_after [expr {min($earliest_after, [balance_pin_arrival $pin])}]
+    }
+    puts [format "eco: port registers on $net_name hang on [$chosen getName] through $buffer_name: earliest %.3f -> %.3f ns (estimated gain %.3f)" \
+      $earliest $earliest_after $chosen_gain]
+    if {![llength [balance_loads $net]]} { puts "eco: tree nets removed: [balance_prune $net]" }
+    incr advanced
+  }
+  return $advanced
+}
+
 # REPAIR
 # Only new and resized cells may move, and only the nets whose pins change are routed again, so the
 # rest keeps the wires whose parasitics the repair read.
@@ -407,6 +643,7 @@ global_route -start_incremental
 set eco_setup_margin 0.05
 set eco_hold_margin 0.05
 set eco_full_route_nets 3000
+set eco_port_skew_margin 0.1                              ;# ns inside sign-off's 0.5 ns for port registers
 set eco_stage_slew 0.5                                   ;# ns at slow, on paths below the setup margin
 set spanned {}
 move_clock_pins $clock_slew_target
@@ -415,13 +652,38 @@ set electrical_done {}
 for {set pass 0} {$pass < 3} {incr pass} {
   puts "eco: round $round, electrical pass $pass, [upsize_electrical $round]"
 }
+set eco_port_mean [mean_clock_arrival clk_core slow]
+set eco_port_ceiling [expr {$eco_port_mean + 0.5 - $eco_port_skew_margin}]
+set port_advances 0
 set gate_delays 0
-puts "eco: round $round, [delay_clock_gates $round $eco_setup_margin $eco_hold_margin] clock gates delayed"
+set leaf_delays 0
+
+# Clock moves: port registers earlier, then clock gates and register clock nets later. A delay can
+# give room to the registers that launch into the delayed ones, so the last step runs again while it
+# finds nets to delay. The moves run before and again after the sizing, which gives them room.
+proc clock_moves {round label} {
+  puts "eco: round $round, $label, [advance_port_registers $round $::eco_setup_margin $::eco_port_skew_margin] clock nets of port registers hung earlier"
+  puts "eco: round $round, $label, [delay_clock_gates $round $::eco_setup_margin $::eco_hold_margin] clock gates delayed"
+  for {set pass 0} {$pass < 3} {incr pass} {
+    set delayed_nets [delay_clock_leaves $round $::eco_setup_margin $::eco_hold_margin]
+    puts "eco: round $round, $label, leaf pass $pass, $delayed_nets register clock nets delayed"
+    if {!$delayed_nets} break
+  }
+}
+
+# Slow stages whose cell has no stronger size are buffered first as well, while the timing is that of
+# the extraction. After the sizing, which swapped pins on the path, the base's path into
+# u_header.remote_address[62] read +0.032 ns in the resizer's report and no stage was buffered,
+# while the next extraction read it at -0.34 ns again: an xnor2_1, which has no stronger size, drove
+# 0.18 pF with a 2.3 ns edge. Stages that can be sized are left to the sizing.
+puts "eco: round $round, [buffer_slow_stages $eco_setup_margin $eco_stage_slew $round _early 1] slow stages without a stronger size buffered before sizing"
+clock_moves $round "before sizing"
 puts "eco: round $round, [unhold_setup_paths $eco_setup_margin] delay cells on setup paths made buffers"
 # Setup is repaired by sizing and pin swaps only. With buffering allowed, the resizer found no
 # buffered net to build (RSZ-0075) and then stopped on RSZ-0074 at a net that it had resized.
 repair_timing -setup -setup_margin $eco_setup_margin -skip_last_gasp -skip_buffering -skip_gate_cloning -skip_buffer_removal
 puts "eco: round $round, [buffer_slow_stages $eco_setup_margin $eco_stage_slew $round] slow stages buffered"
+clock_moves $round "after sizing"
 repair_timing -hold -hold_margin $eco_hold_margin
 
 # ANTENNA DIODES

@@ -140,8 +140,10 @@ $(BUILD_DIR)/6_2_route.odb: $(BUILD_DIR)/hash/route
 # ECO
 # Rounds of repair on the routed block's extracted parasitics, each routing only the nets that it
 # touched, until a round's check is clean or the last round has run. Each check and each repair runs
-# in a session of its own.
-ECO_ROUNDS = 3
+# in a session of its own. The clock moves of a round gain from the sizing of the rounds before: from
+# the last database of three rounds without them, three rounds with them took the base from -0.617 to
+# -0.538, -0.341 and -0.106 ns, so the stage allows six.
+ECO_ROUNDS = 6
 eco_session = start=$$(date +%s); \
 	  ECO_ROUND=$$round $(OPENROAD) $(1) > $(BUILD_DIR)/logs/$(2).log 2>&1 || { grep -v ODB-0227 $(BUILD_DIR)/logs/$(2).log | tail -40; exit 1; }; \
 	  echo "$(2) $$(( $$(date +%s) - start )) s" | tee -a $(BUILD_DIR)/logs/times.txt
