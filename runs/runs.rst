@@ -29,6 +29,10 @@ GRT repair with buffering   b1f380c-    global rt   -0.681     -108.2           
 keep on next-PSN inputs     b1f380c-    placement   +0.34      n/a              n/a       n/a       n/a   n/a
 second ECO pass             b1f380c     routed      -0.617     -41.2            +0.049    0         0     52.6%
 second ECO pass, sign-off   4b58e2f     sign-off    -0.617     -41.24           +0.049    0         0     52.6%
+routability-driven trial    529619a+    global rt   -0.96      -351.6           n/a       5444      n/a   n/a
+clock moves, dev rounds     76af83a-    routed      -0.106     -0.288           +0.044    0         0     n/a
+rebuild, clock moves        76af83a     routed      -0.138     -0.495           +0.051    0         0     52.7%
+rebuild, sign-off           76af83a     sign-off    -0.138     -0.495           +0.051    0         0     52.7%
 ==========================  ==========  ==========  =========  ===============  ========  ========  ====  ===========
 
 WNS and TNS are clk_core in func at the slow corner. Hold is the worst of
@@ -51,7 +55,12 @@ violations. ``eco.rst`` records the ECO stage: its trials on the balance layout
 (``562635e-`` and ``c458c57-`` mark scripts between commits), and the rebuild
 of RTL eaa46cd through three ECO rounds, whose routed figures are the stage's
 own (no sign-off run was made of it). The overflow of the density trial is
-FastRoute's at the global route stage.
+FastRoute's at the global route stage. ``closure3.rst`` records the third
+closure pass: "529619a+" marks the routability-driven placement trial (the
+flow of 529619a with one option added, stopped at detailed routing), and
+"76af83a-" the development rounds of the clock moves on copies of the second
+pass's last database, run with earlier forms of the stage's steps; the rebuild
+rows come from a clone of 76af83a with an empty build folder.
 
 ``pacing_bench.rst`` records the pacing bench of ``rtx_final``, its bad
 inputs and its mutants.
@@ -76,6 +85,8 @@ shared sources, ECO stage   ddf5feb     routed      -0.123     -0.210           
 shared sources, sign-off    ddf5feb     sign-off    -0.123     -0.21            +0.055    0         0     54.5%
 second ECO pass             b1f380c     routed      +0.007     0                +0.034    0         0     54.7%
 second ECO pass, sign-off   4b58e2f     sign-off    +0.007     0                +0.034    0         0     54.7%
+rebuild, clock moves        76af83a     routed      +0.004     0                +0.052    0         0     54.4%
+rebuild, sign-off           76af83a     sign-off    +0.004     0                +0.052    0         0     54.4%
 ==========================  ==========  ==========  =========  ===============  ========  ========  ====  ===========
 
 Overflow at global route is FastRoute's; the route stage's CUGR route had

@@ -1,5 +1,58 @@
-Full sign-off run of the base
-=============================
+Full sign-off runs of the base
+==============================
+
+Rebuild from an empty build folder (76af83a)
+--------------------------------------------
+
+In a clone of 76af83a with an empty build folder, ``make signoff-level
+LEVEL=rtx_base THREADS=4`` built the base to GDS (``closure3.rst``: the stages
+before the ECO stage repeated the earlier runs byte for byte, the ECO stage ran
+six rounds), ran the project's checks and their bad inputs, and then
+``signoff run signoff/rtx_base.toml -j 4 --record``. The project's checks
+passed: scan flush of 7,607 flops on 8 chains, reset to known outputs, and the
+floorplan check (utilization 52.7%, 1.029 mm2 of cells, 1.202 mm2 of macros,
+core 4.230 mm2). Each bad input failed as it should. The verdict was::
+
+  SIGNOFF OPEN rtx_base (not signed off): 27 passed; open: slack; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+The lock check reads ``N/A`` in a clone outside the project's folder; in the
+project's checkout it passes (28 passed in the run below). The one open item
+is setup at the slow corner::
+
+  fail setup/func/slow_1p08V_125C: -0.13815 ns (at least 0), ack_data_q[33]$_DFF_PN0_/Q to u_retransmit.g_qp[5].qp_next[14]$_DFFE_PN0P_/D; 12 of 15844 endpoints miss, by 0.4947 ns in all
+
+The path is the one of the run below, now launched at 2.233 ns (the ACK
+register hangs on ``eco_port_clock_0_131079``) and captured at 2.704 ns
+behind six ``eco_leaf_delay`` buffers, so the capture clock trails by
+0.47 ns where it led by 0.27 ns; the data path reads 8.34 ns. Its row in
+``signoff/pending`` lists the attempts.
+
+=============================  ====================  =========================
+figure                         this run              4b58e2f run
+=============================  ====================  =========================
+setup slack, func, slow        -0.138 ns (12)        -0.617 ns (259)
+setup TNS, func, slow          -0.495 ns             -41.24 ns
+setup slack, func, typ / fast  +2.455 / +2.974 ns    +2.460 / +2.981 ns
+setup slack, shift, slow       +3.925 ns             +3.922 ns
+hold slack, slow / typ / fast  +0.186 / +0.102 /     +0.159 / +0.095 /
+                               +0.051 ns             +0.049 ns
+register clock pin slew, typ   76.5 ps               76.5 ps
+port register skew, slow       0.362 ns (limit 0.5)  0.326 ns
+antenna nets                   0                     0
+cell area                      1.029 mm2             1.024 mm2
+power, workload                74.94 mW              74.34 mW
+static drop, VDD               0.201%                0.201%
+coverage, lines / branches     99.8% / 99.6%         99.8% / 99.6%
+mutants, all / control         29 of 30 / 18 of 20   29 of 30 / 18 of 20
+=============================  ====================  =========================
+
+Bench (all twelve runs, throughput 100%, NAK latency 5), gate-level
+simulation (24 of 24), equivalence, LVS, DRC (0), routing rules and crossings
+passed. The figures are in ``signoff.csv``. The kit's stricter antenna deck
+finds the same one net at 214.3 as before (``closure3.rst``).
+
+Run at 4b58e2f
+--------------
 
 ``make signoff-level LEVEL=rtx_base THREADS=8`` ran at commit 4b58e2f on the
 base's layout from the ECO stage of b1f380c (``closure2.rst``; routed database

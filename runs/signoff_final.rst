@@ -1,5 +1,51 @@
-Full sign-off run of the final
-==============================
+Full sign-off runs of the final
+===============================
+
+Rebuild from an empty build folder (76af83a)
+--------------------------------------------
+
+A clone of 76af83a with an empty build folder built the final with
+``make -f flow/flow.mk gds LEVEL=rtx_final`` beside the base's rebuild
+(``closure3.rst``), then ran the project's checks and their bad inputs and
+``signoff run signoff/rtx_final.toml -j 4 --record``. The pin comparison and
+its bad input (``make check-pins check-pins-fault``) ran once the base's
+layout was done. The verdict was::
+
+  SIGNOFF PASS rtx_final: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+The lock check reads ``N/A`` in a clone outside the project's folder, where the
+locked limits are not found; in the project's checkout it passes (29 passed
+in the run below). The project's checks passed: scan flush of 7,882 flops on
+8 chains, reset to known outputs, floorplan check with utilization 54.4%
+(1.101 mm2 of cells, 1.202 mm2 of macros, core 4.230 mm2, ceiling 55%), and
+``PASS pins and outline of build/rtx_final/6_final.odb against
+build/rtx_base/6_final.odb: 336 pins, 0 differences``. Each bad input failed
+as it should (utilization case 59.4%, ``pkt_data[5]`` moved by one track).
+
+=============================  =========================  =========================
+figure                         this run                   4b58e2f run
+=============================  =========================  =========================
+setup slack, func, slow        +0.004 ns                  +0.007 ns
+setup slack, func, typ / fast  +2.336 / +2.816 ns         +2.348 / +2.821 ns
+setup slack, shift, slow       +3.509 ns                  +3.514 ns
+hold slack, slow / typ / fast  +0.115 / +0.095 /          +0.088 / +0.070 /
+                               +0.052 ns                  +0.034 ns
+register clock pin slew, typ   59.3 ps                    88.3 ps
+port register skew, slow       0.350 ns (limit 0.5)       n/a
+utilization (project's check)  54.4%                      54.7%
+power, workload                78.12 mW                   77.78 mW
+static drop                    0.230%                     0.230%
+coverage, lines / branches     99.8% / 99.8%              99.8% / 99.8%
+mutants, all / control         29 of 30 / 18 of 20        29 of 30 / 18 of 20
+=============================  =========================  =========================
+
+Bench (throughput 100%, NAK latency 5), gate-level simulation (24 of 24),
+equivalence, LVS, DRC (0), routing rules, antennas and crossings passed. The
+figures are in ``signoff.csv``. The kit's stricter antenna deck was not run on
+this GDS.
+
+Run at 4b58e2f
+--------------
 
 ``make signoff-level LEVEL=rtx_final THREADS=8`` ran at commit 4b58e2f on the
 final's layout from the ECO stage of b1f380c (``closure2.rst``; routed
