@@ -295,6 +295,50 @@ proc buffer_slow_stages {margin slew_limit round {tag ""} {weak_only 0}} {
   return [dict size $buffered]
 }
 
+# A net on a setup path below the margin can lose more in its wire than its length needs. In the base's
+# rebuild the ACK path to u_retransmit.g_qp[5].qp_next[14] crossed 540 to 630 um three times between
+# the ACK registers and the QP state, with 0.20 to 0.36 ns in each wire: the global route had sent
+# the first of them (net24920) west to the core's edge and back, 2,173 um of wire for 633 um between
+# its pins, around the full vertical layers over the south logic. Such a net is routed again inside
+# the box around its pins only (see the route below). A buffer half way, routed in the old guides,
+# kept the detour and lost (0.352 ns in the first half alone). The candidates are read out of the
+# paths first, since any query of another kind frees the path objects.
+proc direct_long_nets {margin min_distance min_wire_delay} {
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  set candidates {}
+  foreach path [find_timing_paths -path_delay max -group_path_count 2000 -endpoint_path_count 1 -slack_max $margin] {
+    set previous ""
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      set arrival [get_property $point arrival]
+      if {$previous ne "" && [get_property $pin direction] eq "input"} {
+        lassign $previous driver driver_arrival
+        if {[get_property $driver direction] eq "output" && $arrival - $driver_arrival >= $min_wire_delay} {
+          lappend candidates [list $driver $pin [expr {$arrival - $driver_arrival}]]
+        }
+      }
+      set previous [list $pin $arrival]
+    }
+  }
+  foreach candidate [lsort -real -decreasing -index 2 $candidates] {
+    lassign $candidate driver load wire_delay
+    set driver_iterm [sta::sta_to_db_pin $driver]
+    set load_iterm [sta::sta_to_db_pin $load]
+    if {$driver_iterm eq "NULL" || $load_iterm eq "NULL"} continue
+    set net [$driver_iterm getNet]
+    if {[dict exists $::direct [$net getName]] || [$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]]} continue
+    lassign [$driver_iterm getAvgXY] ok dx dy
+    lassign [$load_iterm getAvgXY] ok lx ly
+    set distance [expr {abs($lx - $dx) + abs($ly - $dy)}]
+    if {$distance < $min_distance * $units} continue
+    dict set ::direct [$net getName] 1
+    puts [format "eco: net [$net getName] routed again in its pins' box: %.3f ns of wire over %.0f um to [get_full_name $load]" \
+      $wire_delay [expr {double($distance) / $units}]]
+  }
+  return [dict size $::direct]
+}
+
 # A register below a clock gate can be clocked ahead of the register that launches into it (the
 # final's rebuild: u_retransmit.g_qp[5].qp_next[21] missed by 0.123 ns, while the paths that the
 # registers of its gate launch to others had 0.131 ns and the functional hold paths into them
@@ -318,6 +362,40 @@ proc worst_path_slack {args} {
     set worst [expr {min($worst, [get_property $path slack])}]
   }
   return $worst
+}
+
+# Hold room into registers whose clock is to be delayed. A hold path into them that has a pin with
+# setup to spare takes a delay cell in the hold repair that ends the round, so it bounds the delay
+# only beyond what that pin can take, and by no more than eco_hold_fix_limit. In the base's rebuild
+# the QP state clock nets under the ACK path stopped at 0.113 to 0.125 ns of hold into their
+# registers, on paths from the connection fields' initial PSN and from ack_data_q whose inner pins
+# had 2 to 7 ns of setup to spare. Path objects are read out before any pin's setup slack is asked
+# for, since that query frees them.
+proc hold_room {from to need setup_margin hold_margin} {
+  # Paths that a delay of the need and one more buffer would leave below the hold margin.
+  set reach [expr {$need + $hold_margin + 0.15}]
+  set worst [worst_path_slack -from $from -to $to -path_delay min]
+  if {$worst >= $reach} { return [expr {$worst - $hold_margin}] }
+  set records {}
+  foreach path [find_timing_paths -from $from -to $to -path_delay min -group_path_count 400 \
+                  -endpoint_path_count 4 -slack_max $reach] {
+    set pins {}
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] eq "input"} { lappend pins $pin }
+    }
+    lappend records [list [get_property $path slack] $pins]
+  }
+  set room [expr {$worst - $hold_margin + $::eco_hold_fix_limit}]
+  foreach record $records {
+    lassign $record slack pins
+    set spare 0.0
+    foreach pin $pins {
+      set spare [expr {max($spare, [get_property $pin slack_max] - $setup_margin)}]
+    }
+    set room [expr {min($room, $slack - $hold_margin + min($spare, $::eco_hold_fix_limit))}]
+  }
+  return $room
 }
 
 proc delay_clock_gates {round setup_margin hold_margin} {
@@ -358,16 +436,21 @@ proc delay_clock_gates {round setup_margin hold_margin} {
       if {[lsearch -exact {CLK SCD SCE} [get_property $pin lib_pin_name]] < 0} { lappend functional $pin }
     }
     set hold [worst_path_slack -from [concat $others [all_inputs]] -to $functional -path_delay min]
-    set room [expr {min($launch - $setup_margin, $hold - $hold_margin, -$capture + $setup_margin)}]
-    puts [format "eco: gate [$gate getName]: capture %.3f, launch to others %.3f, hold into it %.3f ns" $capture $launch $hold]
-    # One sg13g2_buf_2 ahead of a gate added 0.075 ns at slow in the final's rebuild.
-    if {$room < 0.075} continue
+    set need [expr {-$capture + $setup_margin}]
+    set hold_limit [hold_room [concat $others [all_inputs]] $functional $need $setup_margin $hold_margin]
+    set room [expr {min($launch - $setup_margin, $hold_limit)}]
+    puts [format "eco: gate [$gate getName]: capture %.3f, launch to others %.3f, hold into it %.3f ns, hold room with repair %.3f ns" $capture $launch $hold $hold_limit]
+    # One sg13g2_buf_2 ahead of a gate added 0.075 ns at slow in the final's rebuild, and up to
+    # 0.125 ns ahead of a register clock net in the base's: the first buffer needs that much room.
+    # Buffers are added until the need is met, which the last one may pass, within the room.
+    if {$room < $::eco_clock_step} continue
     sta::worst_slack_cmd max
     set start [balance_pin_arrival [get_pins [$gate getName]/CLK]]
     lassign [$gate getLocation] x y
     set count 0
     set step 0.0
-    while {$count < 8 && $step <= $room} {
+    set added 0.0
+    while {$count < 8 && $added < $need && $step <= $room} {
       set name eco_gate_delay_${round}_$::gate_delays
       insert_buffer -buffer_cell sg13g2_buf_2 -net [get_nets -of_objects [get_pins [$gate getName]/CLK]] \
         -load_pins [get_pins [$gate getName]/CLK] -buffer_name $name -net_name eco_gate_clock_${round}_$::gate_delays \
@@ -415,13 +498,18 @@ proc delay_clock_leaves {round setup_margin hold_margin} {
     # anything else, such as another clock buffer, is left alone.
     set own {}
     set names {}
+    set db_names {}
     set other_loads 0
     foreach iterm [balance_loads $net] {
       set inst [$iterm getInst]
       set master [[$inst getMaster] getName]
       if {[[$iterm getMTerm] getName] eq "CLK" && ![[$inst getMaster] isBlock] && [$inst findITerm D] ne "NULL"} {
-        lappend own [get_cells [$inst getName]]
-        dict set names [$inst getName] 1
+        set cell [get_cells [$inst getName]]
+        lappend own $cell
+        # The timer's names, which the loop over all registers below compares; the database escapes
+        # the brackets of the same names.
+        dict set names [get_full_name $cell] 1
+        dict set db_names [$inst getName] 1
       } elseif {$master ne "sg13g2_antennanp" && !([string match clkload* [$inst getName]] && [string match sg13g2_inv_* $master])} {
         incr other_loads
       }
@@ -437,19 +525,21 @@ proc delay_clock_leaves {round setup_margin hold_margin} {
       if {[lsearch -exact {CLK SCD SCE} [get_property $pin lib_pin_name]] < 0} { lappend functional $pin }
     }
     set hold [worst_path_slack -from [concat $others [all_inputs]] -to $functional -path_delay min]
-    set room [expr {min($launch - $setup_margin, $hold - $hold_margin, -$capture + $setup_margin)}]
+    set need [expr {-$capture + $setup_margin}]
+    set hold_limit [hold_room [concat $others [all_inputs]] $functional $need $setup_margin $hold_margin]
+    set room [expr {min($launch - $setup_margin, $hold_limit)}]
     # Registers at the ports stay inside sign-off's allowance, as in advance_port_registers.
     set latest 0.0
     set at_port 0
     foreach iterm [balance_loads $net] {
       set inst [$iterm getInst]
-      if {![dict exists $names [$inst getName]]} continue
+      if {![dict exists $db_names [$inst getName]]} continue
       set latest [expr {max($latest, [balance_pin_arrival [get_pins [$inst getName]/CLK]])}]
       if {[fed_by_port [$inst findITerm D]] || [drives_port [$inst findITerm Q]]} { set at_port 1 }
     }
     if {$at_port} { set room [expr {min($room, $::eco_port_ceiling - $latest)}] }
-    puts [format "eco: clock net $name: capture %.3f, launch to others %.3f, hold into it %.3f ns" $capture $launch $hold]
-    if {$room < 0.075} continue
+    puts [format "eco: clock net $name: capture %.3f, launch to others %.3f, hold into it %.3f ns, hold room with repair %.3f ns" $capture $launch $hold $hold_limit]
+    if {$room < $::eco_clock_step} continue
     sta::worst_slack_cmd max
     set input [get_pins [$leaf getName]/A]
     set sink [get_pins -of_objects [lindex $own 0] -filter "lib_pin_name == CLK"]
@@ -457,7 +547,8 @@ proc delay_clock_leaves {round setup_margin hold_margin} {
     lassign [$leaf getLocation] x y
     set count 0
     set step 0.0
-    while {$count < 8 && $step <= $room} {
+    set added 0.0
+    while {$count < 8 && $added < $need && $step <= $room} {
       set buffer_name eco_leaf_delay_${round}_$::leaf_delays
       insert_buffer -buffer_cell sg13g2_buf_2 -net [get_nets -of_objects $input] -load_pins $input \
         -buffer_name $buffer_name -net_name eco_leaf_clock_${round}_$::leaf_delays \
@@ -642,9 +733,14 @@ global_route -start_incremental
 
 set eco_setup_margin 0.05
 set eco_hold_margin 0.05
+set eco_clock_step 0.125                                 ;# ns at slow that one clock delay buffer may add
+set eco_hold_fix_limit 0.2                               ;# ns of hold that a clock move leaves to the hold repair
 set eco_full_route_nets 3000
 set eco_port_skew_margin 0.1                              ;# ns inside sign-off's 0.5 ns for port registers
 set eco_stage_slew 0.5                                   ;# ns at slow, on paths below the setup margin
+set eco_direct_distance 250                              ;# um from a driver to its path's pin
+set eco_direct_wire_delay 0.1                            ;# ns at slow in that wire
+set direct {}
 set spanned {}
 move_clock_pins $clock_slew_target
 set electrical_buffers 0
@@ -676,6 +772,9 @@ proc clock_moves {round label} {
 # u_header.remote_address[62] read +0.032 ns in the resizer's report and no stage was buffered,
 # while the next extraction read it at -0.34 ns again: an xnor2_1, which has no stronger size, drove
 # 0.18 pF with a 2.3 ns edge. Stages that can be sized are left to the sizing.
+# Long nets on the failing paths are chosen first, from the extraction's wire delays. The steps below
+# still read their old wires, until the round's check extracts the new ones.
+puts "eco: round $round, [direct_long_nets $eco_setup_margin $eco_direct_distance $eco_direct_wire_delay] long nets to route again in their pins' box"
 puts "eco: round $round, [buffer_slow_stages $eco_setup_margin $eco_stage_slew $round _early 1] slow stages without a stronger size buffered before sizing"
 clock_moves $round "before sizing"
 puts "eco: round $round, [unhold_setup_paths $eco_setup_margin] delay cells on setup paths made buffers"
@@ -714,6 +813,12 @@ dict for {name pins} [net_signatures] {
   if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
   lappend rerouted $name
 }
+foreach name [dict keys $direct] {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || $name in $rerouted} continue
+  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  lappend rerouted $name
+}
 puts "eco: round $round, [llength $rerouted] nets routed again"
 
 # Global routing is not run again. FastRoute reads the routed block as congested where CUGR routed it
@@ -729,6 +834,8 @@ foreach name $rerouted {
     if {[dict exists $pin_net $key]} { dict set sources [dict get $pin_net $key] 1 }
   }
   if {[dict exists $guides $name]} { dict set sources $name 1 }
+  # A net chosen for its length keeps none of its old guides.
+  if {[dict exists $direct $name]} { set sources {} }
   $net clearGuides
   foreach source [dict keys $sources] {
     foreach entry [dict get $guides $source] {
@@ -739,14 +846,17 @@ foreach name $rerouted {
 
   # A net that is new, or that took a clock pin from another tree net, may find its old guides
   # apart (DRT-0218). It also gets the box around its pins, in whole tiles, on Metal2 to Metal4.
-  if {[dict exists $guides $name] && $name ni $spanned} continue
+  if {[dict exists $guides $name] && $name ni $spanned && ![dict exists $direct $name]} continue
   set tile [expr {round($gcell_size * [$block getDbUnitsPerMicron])}]
   set box [$net getTermBBox]
   set x1 [expr {[$box xMin] / $tile * $tile}]
   set y1 [expr {[$box yMin] / $tile * $tile}]
   set x2 [expr {([$box xMax] / $tile + 1) * $tile}]
   set y2 [expr {([$box yMax] / $tile + 1) * $tile}]
-  foreach {layer_name via_name} {Metal2 Metal3 Metal3 Metal4 Metal4 Metal4} {
+  # A net routed again for its length gets the box on Metal5 as well, as its old guides had it.
+  set layers {Metal2 Metal3 Metal3 Metal4 Metal4 Metal4}
+  if {[dict exists $direct $name]} { set layers {Metal2 Metal3 Metal3 Metal4 Metal4 Metal5 Metal5 Metal5} }
+  foreach {layer_name via_name} $layers {
     set tech [$block getTech]
     odb::dbGuide_create $net [$tech findLayer $layer_name] [$tech findLayer $via_name] [odb::Rect box $x1 $y1 $x2 $y2] 0
   }
