@@ -301,9 +301,12 @@ proc buffer_slow_stages {margin slew_limit round {tag ""} {weak_only 0}} {
 # the first of them (net24920) west to the core's edge and back, 2,173 um of wire for 633 um between
 # its pins, around the full vertical layers over the south logic. Such a net is routed again inside
 # the box around its pins only (see the route below). A buffer half way, routed in the old guides,
-# kept the detour and lost (0.352 ns in the first half alone). The candidates are read out of the
-# paths first, since any query of another kind frees the path objects.
-proc direct_long_nets {margin min_distance min_wire_delay} {
+# kept the detour and lost (0.352 ns in the first half alone). A net whose pins' box spans more than
+# eco_direct_span keeps its guides: in the base's round 0 of 74c44ed the one such net chosen
+# (net21794, 107 x 1,002 um) came with a guide-tile iteration of the router that ran on one thread,
+# in its maze search, for over 30 minutes at 69 violations, and the run was stopped. The candidates
+# are read out of the paths first, since any query of another kind frees the path objects.
+proc direct_long_nets {margin min_distance min_wire_delay max_span} {
   set block [ord::get_db_block]
   set units [$block getDbUnitsPerMicron]
   set candidates {}
@@ -332,6 +335,8 @@ proc direct_long_nets {margin min_distance min_wire_delay} {
     lassign [$load_iterm getAvgXY] ok lx ly
     set distance [expr {abs($lx - $dx) + abs($ly - $dy)}]
     if {$distance < $min_distance * $units} continue
+    set box [$net getTermBBox]
+    if {max([$box dx], [$box dy]) > $max_span * $units} continue
     dict set ::direct [$net getName] 1
     puts [format "eco: net [$net getName] routed again in its pins' box: %.3f ns of wire over %.0f um to [get_full_name $load]" \
       $wire_delay [expr {double($distance) / $units}]]
@@ -740,6 +745,7 @@ set eco_port_skew_margin 0.1                              ;# ns inside sign-off'
 set eco_stage_slew 0.5                                   ;# ns at slow, on paths below the setup margin
 set eco_direct_distance 250                              ;# um from a driver to its path's pin
 set eco_direct_wire_delay 0.1                            ;# ns at slow in that wire
+set eco_direct_span 700                                  ;# um, longest side of the pins' box
 set direct {}
 set spanned {}
 move_clock_pins $clock_slew_target
@@ -774,7 +780,7 @@ proc clock_moves {round label} {
 # 0.18 pF with a 2.3 ns edge. Stages that can be sized are left to the sizing.
 # Long nets on the failing paths are chosen first, from the extraction's wire delays. The steps below
 # still read their old wires, until the round's check extracts the new ones.
-puts "eco: round $round, [direct_long_nets $eco_setup_margin $eco_direct_distance $eco_direct_wire_delay] long nets to route again in their pins' box"
+puts "eco: round $round, [direct_long_nets $eco_setup_margin $eco_direct_distance $eco_direct_wire_delay $eco_direct_span] long nets to route again in their pins' box"
 puts "eco: round $round, [buffer_slow_stages $eco_setup_margin $eco_stage_slew $round _early 1] slow stages without a stronger size buffered before sizing"
 clock_moves $round "before sizing"
 puts "eco: round $round, [unhold_setup_paths $eco_setup_margin] delay cells on setup paths made buffers"
