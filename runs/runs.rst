@@ -33,6 +33,10 @@ routability-driven trial    529619a+    global rt   -0.96      -351.6           
 clock moves, dev rounds     76af83a-    routed      -0.106     -0.288           +0.044    0         0     n/a
 rebuild, clock moves        76af83a     routed      -0.138     -0.495           +0.051    0         0     52.7%
 rebuild, sign-off           76af83a     sign-off    -0.138     -0.495           +0.051    0         0     52.7%
+repeater trial              74c44ed-    routed      -0.282     -6.109           +0.051    0         0     n/a
+long nets, dev rounds       74c44ed-    routed      +0.079     0                +0.032    0         0     n/a
+ECO stage, stopped round 0  74c44ed     routed      n/a        n/a              n/a       0         69    n/a
+ECO stage, stopped round 1  98f03d5     routed      -0.462     -13.91           -0.022    0         12    n/a
 ==========================  ==========  ==========  =========  ===============  ========  ========  ====  ===========
 
 WNS and TNS are clk_core in func at the slow corner. Hold is the worst of
@@ -61,6 +65,16 @@ flow of 529619a with one option added, stopped at detailed routing), and
 "76af83a-" the development rounds of the clock moves on copies of the second
 pass's last database, run with earlier forms of the stage's steps; the rebuild
 rows come from a clone of 76af83a with an empty build folder.
+``closure4.rst`` records the fourth closure pass: "74c44ed-" marks the
+development rounds on copies of the last base database of the 76af83a
+rebuild, run with earlier forms of the stage's steps (a buffer half way on
+the long nets, not kept; then the long nets in their pins' box), whose rows
+give the last round's check. The two stopped base runs give the router's
+violations when they were stopped (74c44ed, in round 0's route) or at the end
+of round 0's route (98f03d5, with the figures of round 1's check; that run was
+stopped in round 1's route at 17 violations). The
+final's ECO stage of 98f03d5 wrote a database byte-identical to that of
+74c44ed.
 
 ``pacing_bench.rst`` records the pacing bench of ``rtx_final``, its bad
 inputs and its mutants.
@@ -87,6 +101,9 @@ second ECO pass             b1f380c     routed      +0.007     0                
 second ECO pass, sign-off   4b58e2f     sign-off    +0.007     0                +0.034    0         0     54.7%
 rebuild, clock moves        76af83a     routed      +0.004     0                +0.052    0         0     54.4%
 rebuild, sign-off           76af83a     sign-off    +0.004     0                +0.052    0         0     54.4%
+long nets, ECO stage        74c44ed     routed      +0.061     0                +0.050    0         0     54.5%
+long nets, sign-off         74c44ed     sign-off    +0.061     0                +0.050    0         0     54.5%
+same stage again            98f03d5     routed      +0.061     0                +0.050    0         0     54.5%
 ==========================  ==========  ==========  =========  ===============  ========  ========  ====  ===========
 
 Overflow at global route is FastRoute's; the route stage's CUGR route had

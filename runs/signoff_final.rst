@@ -1,6 +1,60 @@
 Full sign-off runs of the final
 ===============================
 
+ECO stage of 74c44ed (run in the checkout)
+------------------------------------------
+
+In the project's checkout, ``make -f flow/flow.mk gds LEVEL=rtx_final`` reran
+only the ECO stage (its inputs' hash changed; every earlier stage's hash
+matched the rebuild of ``closure3.rst``) and the GDS, at 74c44ed. Then ``make
+checks checks-faults check-floorplan-fault check-utilization-fault
+LEVEL=rtx_final`` and ``signoff run signoff/rtx_final.toml -j 4 --record``
+ran. The pin comparison's script (``scripts/compare_pins.tcl``, that of
+``make check-pins``) ran by hand against the base's routed layout of the
+76af83a rebuild, since the base's stage of this pass was still running (its
+pins come from the same floorplan stage): ``PASS pins and outline of
+build/rtx_final/6_final.odb against ...: 336 pins, 0 differences``, and with
+``pkt_data[5]`` moved by one track it failed naming that pin. The verdict
+was::
+
+  SIGNOFF PASS rtx_final: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+The ECO stage of 98f03d5, run again in a second build folder, wrote a
+database and DEF byte-identical to those of this run (``closure4.rst``), so
+the verdict stands for 98f03d5.
+
+The project's checks passed: scan flush of 7,882 flops on 8 chains, reset to
+known outputs, and the floorplan check with utilization 54.5% (1.104 mm2 of
+cells, 1.202 mm2 of macros, core 4.230 mm2, ceiling 55%). Each bad input
+failed as it should (chain 3 cut, ``pkt_valid`` X after reset, four floorplan
+cases, utilization case 59.5%).
+
+=============================  =========================  =========================
+figure                         this run                   76af83a rebuild
+=============================  =========================  =========================
+setup slack, func, slow        +0.061 ns                  +0.004 ns
+setup slack, func, typ / fast  +2.319 / +2.806 ns         +2.336 / +2.816 ns
+setup slack, shift, slow       +3.570 ns                  +3.509 ns
+hold slack, slow / typ / fast  +0.066 / +0.070 /          +0.115 / +0.095 /
+                               +0.050 ns                  +0.052 ns
+register clock pin slew, typ   76.5 ps                    59.3 ps
+port register skew, slow       0.376 ns (limit 0.5)       0.350 ns
+utilization (project's check)  54.5%                      54.4%
+power, workload                78.42 mW                   78.12 mW
+static drop                    0.230%                     0.230%
+coverage, lines / branches     99.8% / 99.8%              99.8% / 99.8%
+mutants, all / control         29 of 30 / 18 of 20        29 of 30 / 18 of 20
+=============================  =========================  =========================
+
+The worst setup path now runs from ``u_retransmit.g_qp[0].qp_distance[16]``
+to ``u_scheduler.granted_psn[3]``; the worst hold path at fast is a scan input
+(``u_retransmit.g_qp[2].qp_oldest[14]`` to ``u_retransmit.g_qp[1].qp_oldest[4]``
+SCD). Bench (throughput 100%, NAK latency 5), gate-level simulation (24 of
+24), equivalence, LVS, DRC (0), routing rules, antennas (0 nets) and crossings
+passed. The figures are in ``signoff.csv``. The kit's stricter antenna deck
+(``closure4.rst``) marked the same three nets as on the 76af83a layout, at
+205.7, 201.9 and 200.4, none over 220.
+
 Rebuild from an empty build folder (76af83a)
 --------------------------------------------
 
