@@ -5,6 +5,7 @@ module rtx_csr #(
 ) (
   input  logic        clk_core,
   input  logic        clk_axi,
+  input  logic        rst_core_n,
   input  logic        rst_core_sync_n,
   input  logic        rst_axi_n,
   input  logic        rst_axi_sync_n,
@@ -74,10 +75,13 @@ module rtx_csr #(
 
   // AXI RESETS
   // Flops that feed the core take the AXI reset on a clk_axi edge, so a write
-  // reaches the core whole or not at all. The ready flops also fall at once
-  // with either reset.
+  // reaches the core whole or not at all. The ready flops fall at once only
+  // with the AXI reset, the interface's own. The core reset reaches them
+  // synchronized to clk_axi and clears them on a clk_axi edge, so that the
+  // fabric and the request registers, which run on through a core reset, see
+  // the same handshake at every edge.
   logic axi_hold_n;
-  logic ready_reset_n;
+  logic core_axi_hold_n;
 
   rtx_reset_sync_hold u_reset_sync_axi_hold (
     .clk        (clk_axi),
@@ -86,7 +90,12 @@ module rtx_csr #(
     .rst_sync_n (axi_hold_n)
   );
 
-  assign ready_reset_n = rst_axi_sync_n & rst_core_sync_n;
+  rtx_reset_sync_hold u_reset_sync_core_axi_hold (
+    .clk        (clk_axi),
+    .rst_n      (rst_core_n),
+    .scan_mode  (scan_mode),
+    .rst_sync_n (core_axi_hold_n)
+  );
 
   // AXI CHANNELS
   logic        write_address_full;
@@ -138,8 +147,12 @@ module rtx_csr #(
   end
 
   // Each channel takes one transfer and opens again after its response.
-  always_ff @(posedge clk_axi or negedge ready_reset_n) begin
-    if (!ready_reset_n) begin
+  always_ff @(posedge clk_axi or negedge rst_axi_sync_n) begin
+    if (!rst_axi_sync_n) begin
+      s_axi_awready <= 1'b0;
+      s_axi_wready  <= 1'b0;
+      s_axi_arready <= 1'b0;
+    end else if (!core_axi_hold_n) begin
       s_axi_awready <= 1'b0;
       s_axi_wready  <= 1'b0;
       s_axi_arready <= 1'b0;

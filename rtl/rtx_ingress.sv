@@ -22,19 +22,19 @@ module rtx_ingress (
 );
 
   // READY RESET
-  // frag_ready falls as soon as either reset is asserted. The write side holds
+  // frag_ready falls at once only with the ingress reset, the port's own. The
+  // core reset reaches it synchronized to clk_ing and clears it on a clk_ing
+  // edge, so that the aggregator and the port registers, which run on through
+  // a core reset, see the same handshake at every edge. The write side holds
   // it low afterwards until the flush is done.
-  logic core_reset_ing_n;
-  logic ready_reset_n;
+  logic core_hold_ing_n;
 
-  rtx_reset_sync u_reset_sync_core_ing (
+  rtx_reset_sync_hold u_reset_sync_core_ing_hold (
     .clk        (clk_ing),
     .rst_n      (rst_core_n),
     .scan_mode  (scan_mode),
-    .rst_sync_n (core_reset_ing_n)
+    .rst_sync_n (core_hold_ing_n)
   );
-
-  assign ready_reset_n = rst_ing_sync_n & core_reset_ing_n;
 
   // PORT REGISTERS
   logic        accept;
@@ -181,8 +181,10 @@ module rtx_ingress (
     end
   end
 
-  always_ff @(posedge clk_ing or negedge ready_reset_n) begin
-    if (!ready_reset_n) begin
+  always_ff @(posedge clk_ing or negedge rst_ing_sync_n) begin
+    if (!rst_ing_sync_n) begin
+      frag_ready <= 1'b0;
+    end else if (!core_hold_ing_n) begin
       frag_ready <= 1'b0;
     end else begin
       frag_ready <= run_ing && space_ing && check_state_next != CHECK_PAD;

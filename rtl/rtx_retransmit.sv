@@ -366,7 +366,7 @@ module rtx_retransmit #(
 
     // timer expiry; an ACK or NAK of the same cycle wins
     assign running = qp_sendable[q] & (window[q] != 3'd0);
-    assign expire = tick & running & (timer_timeout != 8'd0) & (timer_count[q] + 8'd1 == timer_timeout);
+    assign expire = tick & running & (timer_timeout != 8'd0) & ({1'b0, timer_count[q]} + 9'd1 >= {1'b0, timer_timeout});
     assign timeout_here = expire & !ack_here & !nak_here & !fatal_here;
     assign rewind_here = nak_here | timeout_here;
     assign exhaust = rewind_here & (retries[q] == retry_limit);

@@ -202,6 +202,7 @@ module rtx_sender #(
   ) u_csr (
     .clk_core                  (clk_core),
     .clk_axi                   (clk_axi),
+    .rst_core_n                (rst_core_n),
     .rst_core_sync_n           (rst_core_sync_n),
     .rst_axi_n                 (rst_axi_n),
     .rst_axi_sync_n            (rst_axi_sync_n),
