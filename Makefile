@@ -20,7 +20,7 @@ SRAM_MODELS := $(wildcard $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM
 
 help:
 	@echo "make lint       Verilator lint of the RTL (DESIGN=designs/rtx_final.json for the final)"
-	@echo "make base-equivalence   rtx_base from these sources against commit $(REFERENCE) (Yosys)"
+	@echo "make base-equivalence   rtx_base from these sources against commit $(REFERENCE) with the later RTL repairs (Yosys)"
 	@echo "make bench      design rules and every bench run on the RTL (signoff)"
 	@echo "make ci         what CI runs: lock, design, bench, mutants, flow to global placement, early checks"
 	@echo "make place      synthesis, floorplan, grid and placement of $(LEVEL)"
@@ -38,9 +38,9 @@ lint:
 	verilator --lint-only -Wall -Wno-fatal -Wno-SPECIFYIGN -Wno-TIMESCALEMOD -Wno-MULTITOP -DFUNCTIONAL $(RTL_DEFINES) --top-module rtx_sender \
 	  $(CELL_MODELS) $(SRAM_MODELS) $(RTL)
 
-# rtx_base built from the shared sources against the last commit before pacing, and the broken copy
-# that must fail
-REFERENCE ?= 6442aa8
+# rtx_base built from the shared sources against the last RTL before the pacing merge with the
+# repairs made since, and the broken copy that must fail
+REFERENCE ?= eaa46cd
 
 base-equivalence:
 	scripts/check_base_equivalence.sh $(REFERENCE)

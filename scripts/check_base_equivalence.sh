@@ -24,12 +24,21 @@ sram_lib=${PDK_ROOT:-}/ihp-sg13g2/libs.ref/sg13g2_sram/lib
 
 # INPUTS
 command -v yosys > /dev/null || fail "yosys not found"
+command -v patch > /dev/null || fail "patch not found"
 [ -s "$stdcell_lib" ] || fail "no Liberty file $stdcell_lib"
 git rev-parse --verify -q "$reference^{commit}" > /dev/null || fail "no commit $reference"
+repairs=scripts/base_equivalence_repairs.patch
+[ -s $repairs ] || fail "no $repairs"
 rm -rf $build
 mkdir -p $build/reference $build/current
 git archive "$reference" rtl design.json | tar -x -C $build/reference || fail "no sources at $reference"
 cp -r rtl design.json $build/current/
+
+# REPAIRS SINCE FREEZE
+# The reference takes the RTL repairs made after it, which both levels carry. Fuzz is off so that
+# a hunk lands only on the text it was written against.
+patch -p1 -f -N -s --fuzz=0 --no-backup-if-mismatch -d $build/reference -i "$PWD/$repairs" > $build/patch.log 2>&1 ||
+  fail "$repairs does not apply to $reference, see $build/patch.log"
 
 # BROKEN COPY
 # The base's global write response takes the strobe error alone.
@@ -87,8 +96,8 @@ proven=$?
 
 # VERDICT
 if [ $fault -eq 0 ]; then
-  [ $proven -eq 0 ] || fail "rtx_base differs from $reference: $(grep -m3 'Unproven' $build/status.txt)"
-  echo "check_base_equivalence: PASS, rtx_base is equivalent to $reference, $(grep -o -m1 '[0-9]* are proven' $build/status.txt) and none unproven, $seconds s"
+  [ $proven -eq 0 ] || fail "rtx_base differs from $reference with its repairs: $(grep -m3 'Unproven' $build/status.txt)"
+  echo "check_base_equivalence: PASS, rtx_base is equivalent to $reference with its repairs, $(grep -o -m1 '[0-9]* are proven' $build/status.txt) and none unproven, $seconds s"
 else
   [ $proven -eq 0 ] && fail "the check passed on the broken copy"
   grep -q 'Unproven.*u_csr.response_error' $build/status.txt || fail "the broken copy failed elsewhere than u_csr.response_error"
