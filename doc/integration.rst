@@ -52,6 +52,12 @@ rules:
   again with a descriptor word. A word held across the reset would otherwise
   be taken as a descriptor.
 
+The AXI fabric and the aggregator keep running through a core reset. The
+block's readies fall on an edge of their own clock (*Interface of the fragment
+sender*, Resets), so both sides count the same transfers. The aggregator goes
+on with a fragment in progress up to its ``frag_last`` word, and the block
+drops the rest of that fragment.
+
 ``rst_axi_n`` drops a transfer in progress without a response. It must
 therefore be the reset of the fabric's AXI4-Lite port as well, as the AXI
 protocol expects of an interface reset.

@@ -38,10 +38,11 @@ pkt_last          out   1      clk_core  last word of the packet
 pkt_bytes         out   4      clk_core  valid bytes in the word: 8, or 4 on a last word
 ack_valid         in    1      clk_core  one decoded ACK or NAK
 ack_data          in    64     clk_core  QPN[7:0], PSN, AETH syndrome, MSN
-link_credit       in    1      clk_core  one pulse returns one MAC packet buffer
+link_credit       in    1      clk_core  each cycle high returns one MAC packet buffer
 s_axi_*           both         clk_axi   AXI4-Lite, 12-bit address, 32-bit data
 scan_en           in    1      test      scan shift enable
-scan_mode         in    1      test      test mode (reset bypass, clock gates open)
+scan_mode         in    1      test      scan test only; register writes and traffic are
+                                         not specified while it is high
 scan_in           in    8      test      scan chain inputs
 scan_out          out   8      test      scan chain outputs
 ================  ====  =====  ========  ==============================================
@@ -83,10 +84,13 @@ The ingress checks each fragment against its descriptor:
 * A descriptor that carries ``frag_last`` with a nonzero length is a short
   fragment and is padded.
 
-``frag_ready`` is low while ``rst_ing_n`` or ``rst_core_n`` is asserted, and
-until the FIFO flush that follows either reset has finished. It also falls
-when the FIFO space does not cover the words in flight. There is no other
-backpressure rule, and the aggregator may hold ``frag_valid`` low at any time.
+``frag_ready`` is low while ``rst_ing_n`` is asserted and, after
+``rst_core_n`` is asserted, from the ``clk_ing`` edge given in Resets. It stays
+low until the FIFO flush that follows either reset has finished. It also falls
+when the FIFO space does not cover the words in flight, and while the ingress
+writes the zero words of a short fragment, for one ``clk_ing`` cycle a word
+whatever the FIFO space. There is no other backpressure rule, and the
+aggregator may hold ``frag_valid`` low at any time.
 
 Segmentation and ring addressing
 --------------------------------
@@ -106,13 +110,27 @@ the ring. When the offset reaches ``RING_SIZE`` it wraps to 0.
 undefined addresses.
 
 The segmenter starts a packet only when its whole payload is in the FIFO, so
-a first transmission never runs dry. A head fragment whose QP is disabled,
-stopped, or has an index of ``NUM_QP`` or more is read out of the FIFO and
-discarded. It is counted in ``FRAGMENTS_DISCARDED`` and its tag and QP index
-are kept in ``DISCARD_TAG`` and ``DISCARD_QP``. Fragments are taken from the
-FIFO strictly in order, so a fragment whose QP is enabled but may not send yet
-(full window or no end-to-end credit) waits at the head and holds back every
-fragment behind it. This is the head-of-line wait of the single FIFO.
+a first transmission never runs dry. A packet can be granted at most 16 core
+cycles after the ``clk_ing`` edge that takes the last word of its payload, or
+17 when the FIFO write pointer's synchronizer resolves the change a cycle
+late. The zero words of a short fragment count as taken one ``clk_ing`` cycle
+apart after its ``frag_last`` word.
+
+A head fragment whose QP is disabled, stopped, or has an index of ``NUM_QP``
+or more is read out of the FIFO and discarded. It is counted in
+``FRAGMENTS_DISCARDED`` and its tag and QP index are kept in ``DISCARD_TAG``
+and ``DISCARD_QP``. A discard reads the fragment out of the FIFO at one word a
+cycle, after the reads of the packet before it, and the output may idle
+meanwhile. The discard starts at the edge that counts it. When a discarded
+fragment of F bytes and the fragment after it are whole in the FIFO, the next
+fragment can be granted at most ceil(F / 8) + 10 core cycles after the discard
+starts. A head fragment whose QP is enabled again before its discard starts
+may be sent or discarded.
+
+Fragments are taken from the FIFO strictly in order, so a fragment whose QP
+is enabled but may not send yet (full window or no end-to-end credit) waits at
+the head and holds back every fragment behind it. This is the head-of-line
+wait of the single FIFO.
 
 Packet output
 -------------
@@ -191,8 +209,9 @@ A word whose QPN[7:3] differs from ``ACK_QPN[7:3]``, or whose QPN[2:0] is
 ``NUM_QP`` or more, is counted in ``ACKS_UNKNOWN_QP`` and ignored.
 
 Syndrome bits [6:5] give the kind: 00 ACK with a credit code in bits [4:0];
-11 NAK with a code in bits [4:0]; 01 (RNR NAK) and 10 (reserved) are counted
-in ``SYNDROMES_UNEXPECTED`` and ignored. Bit 7 is ignored.
+11 NAK with a code in bits [4:0]; 01 RNR NAK; 10 reserved. Bit 7 is ignored.
+RNR NAKs, reserved syndromes and NAK codes 5 to 31 are counted in
+``SYNDROMES_UNEXPECTED`` whatever the QP's state, and have no other effect.
 
 The credit code is the AETH credit count: codes 0 to 30 give 0, 1, 2, 3, 4, 6,
 8, 12, 16, 24, 32, 48, 64, 96, 128, 192, 256, 384, 512, 768, 1024, 1536, 2048,
@@ -241,15 +260,17 @@ payload and its ring offset and length. The rules:
 * **Fatal NAK** (codes 1 to 4: invalid request, remote access error, remote
   operational error, invalid RD request) with n in [O, L): the QP stops and
   ``STATUS`` keeps the code. Outside that range it is counted in
-  ``NAKS_IGNORED``. Codes 5 to 31 are counted in ``SYNDROMES_UNEXPECTED``.
+  ``NAKS_IGNORED``.
 * **Timeout.** The timer runs while O differs from L and the QP is enabled and
   not stopped. When it expires, N = O (a rewind) and the timer restarts.
 * **Retry limit.** Each rewind (sequence error NAK or timeout) adds one to R.
   A rewind that finds R equal to ``RETRY_LIMIT`` stops the QP instead, with
-  ``STATUS.RETRY_EXHAUSTED``. A stopped QP keeps its PSNs for reading.
-* **Stopped or disabled QPs** are never granted. ACKs and NAKs for them are
-  counted in ``ACKS_IGNORED`` or ``NAKS_IGNORED``. Their head fragments are
-  discarded.
+  ``STATUS.RETRY_EXHAUSTED``. A stopped QP keeps its PSNs for reading. R
+  counts modulo 8, so a ``RETRY_LIMIT`` written below a QP's R stops the QP
+  only when R comes round to it.
+* **Stopped or disabled QPs** are never granted. ACKs, sequence error NAKs
+  and fatal NAKs for them are counted in ``ACKS_IGNORED`` or ``NAKS_IGNORED``.
+  Their head fragments are discarded.
 * **Enable.** Writing ``CONTROL.ENABLE`` from 0 to 1 sets O, N, L and C to
   ``INITIAL_PSN``, R to 0, clears ``STATUS``, and sets the ring offset to 0.
   Writing it to 0 stops new grants. A packet already granted is sent whole.
@@ -264,9 +285,13 @@ Same-cycle events on one QP are combined as follows:
 * ACK and grant: N becomes the later of its value after the grant and a + 1.
 
 The timer counts ticks of a global prescaler that gives one tick every
-``TIMER.TICK`` + 1 core cycles. A QP times out when its tick count reaches
-``TIMER.TIMEOUT``, so between (TIMEOUT - 1) x (TICK + 1) and TIMEOUT x
-(TICK + 1) cycles after the restart. ``TIMEOUT`` of 0 disables timeouts.
+``TIMER.TICK`` + 1 core cycles. The tick count is 0 when the timer starts to
+run. A QP times out when its tick count reaches ``TIMER.TIMEOUT``, so between
+(TIMEOUT - 1) x (TICK + 1) and TIMEOUT x (TICK + 1) cycles after the restart.
+``TIMEOUT`` of 0 disables timeouts. A ``TIMER`` write applies to running
+timers at once. A QP whose count is at or past the new ``TIMEOUT`` times out
+at the next tick, and after a ``TICK`` write the next tick comes within
+``TICK`` + 1 cycles.
 
 Scheduling, latency and throughput
 ----------------------------------
@@ -288,8 +313,8 @@ QP state held at the start of that cycle.
 A grant made from the registered NAK is not a round-robin turn and leaves the
 round-robin order where it was, so after its replay the order continues as if
 that grant had not been made. A NAK that waits for a later packet boundary is
-granted there ahead of the order, and the order then continues from that NAK's
-QP.
+granted there ahead of the order, and the next round-robin search starts after
+that NAK's QP.
 
 **NAK latency** (figure ``nak_latency_cycles``, at most 6) is the number of
 cycles from the later of (a) the edge that samples the NAK and (b) the edge that
@@ -317,10 +342,12 @@ Link credit
 -----------
 
 The block keeps a count of free MAC packet buffers, which a core reset loads
-with ``LINK_BUFFERS``, a parameter of ``rtx_sender`` (8 by default). Each grant takes one buffer and each ``link_credit`` pulse
-returns one. A grant needs a count above 0. A pulse in the cycle of a grant
-leaves the count unchanged. Pulses beyond ``LINK_BUFFERS`` are ignored. The
-MAC's transmit side is reset with ``rst_core_n``.
+with ``LINK_BUFFERS``, a parameter of ``rtx_sender`` (8 by default). Each
+grant takes one buffer. Each core cycle in which ``link_credit`` is high
+returns one buffer. A grant needs a count above 0. A buffer returned in the
+cycle of a grant leaves the count unchanged, and returns beyond
+``LINK_BUFFERS`` are ignored. The MAC's transmit side is reset with
+``rst_core_n``.
 
 Resets
 ------
@@ -328,38 +355,58 @@ Resets
 Each reset pin is asynchronous. Inside the block each reset is released
 synchronously in its own domain. Flops that feed state kept through another
 domain's reset (the FIFO pointers, the AXI request into the core registers, the
-ingress count handshake) see a synchronized assertion, applied as a
-synchronous clear, so that kept state never sees an asynchronous change near a
-clock edge. Each must be held low for at least 200 ns (24 core, 16 ingress or 12
-AXI cycles), which covers every two-flop synchronizer and the pipelines that
-the reset clears. A reset of one domain alone does the following.
+ingress count handshake, and under a core reset the AXI readies and
+``frag_ready``) see a synchronized assertion, applied as a synchronous clear,
+so that kept state never sees an asynchronous change near a clock edge. Each
+must be held low for at least 200 ns (24 core, 16 ingress or 12 AXI cycles),
+which covers every two-flop synchronizer and the pipelines that the reset
+clears. A reset of one domain alone does the following.
 
 * ``rst_core_n`` clears every core register: QP state and configuration (all
   QPs disabled), counters, the scheduler and the output pipeline, and the link
   credit count, which reloads ``LINK_BUFFERS``. ``pkt_valid`` is low during the
   reset, and ``ack_valid`` and ``link_credit`` are ignored. The FIFO is emptied
-  through the flush handshake. If a fragment was in progress at the ingress
-  (its descriptor taken and its ``frag_last`` not yet), the ingress drops its
-  remaining words up to and including ``frag_last``, because its start has
-  been flushed, and then takes the next word as a descriptor. A fragment that
-  starts after the reset is kept. The AXI interface accepts
-  no transfer while the core is in reset.
+  through the flush handshake.
+
+  ``s_axi_awready``, ``s_axi_wready``, ``s_axi_arready`` and ``frag_ready``
+  are cleared at the third rising edge of their own clock after the assertion,
+  or at the fourth when the assertion falls in the setup window of the first
+  flop of that clock's reset synchronizer. Up to and including that edge they
+  take transfers as usual, and after it they take none while the reset lasts.
+  An AXI request taken before the readies fall and not yet answered is
+  answered. A write among them may be performed or not, also after the
+  release, and a read returns undefined data. The AXI readies rise again
+  after the release.
+
+  Every word that the ingress takes up to that edge is part of the fragment
+  stream. If a fragment was in progress at the ingress when ``frag_ready``
+  fell (its descriptor taken and its ``frag_last`` not yet), the flush cuts
+  it. The ingress then drops its remaining words up to and including
+  ``frag_last`` and takes the next word as a descriptor. A fragment that
+  starts after the reset is kept.
 * ``rst_ing_n`` clears the ingress registers. The FIFO write pointer is frozen
   and ``frag_ready`` is held low. The core side sends the packet in progress to
   its end, discards every other word in the FIFO and counts each fragment that
-  it discards this way in ``FRAGMENTS_CUT``. Both FIFO pointers are then cleared
-  together through a request and acknowledge handshake, and ``frag_ready`` may
-  rise again. The aggregator's sending side is reset with ``rst_ing_n`` (an
-  integration rule), so it restarts with a descriptor.
+  it discards this way in ``FRAGMENTS_CUT``, with three exceptions. A fragment
+  still in the ingress stages at the assertion (its descriptor taken at one of
+  the last 3 ``clk_ing`` edges before it, or waiting in the port register
+  behind the zero words of a short fragment) is lost without a count. A
+  fragment whose head discard has begun is counted in ``FRAGMENTS_DISCARDED``
+  only. An ingress reset before the flush that follows a core reset has ended
+  counts no fragment. Both FIFO pointers are then cleared together through a
+  request and acknowledge handshake, and ``frag_ready`` may rise again. The
+  aggregator's sending side is reset with ``rst_ing_n`` (an integration rule),
+  so it restarts with a descriptor.
 * ``rst_axi_n`` returns the AXI interface to idle. A transfer in progress is
   dropped without a response, so the fabric's AXI port must be reset with
   ``rst_axi_n`` (an integration rule). The registers keep their values. Its assertion is
   synchronized inside the block, so a register write is either done whole or
   not at all.
 
-No port accepts a transfer while the logic behind it is in reset or flushing:
-``frag_ready`` is low, ``pkt_valid`` is low, and ``s_axi_awready``,
-``s_axi_wready`` and ``s_axi_arready`` are low.
+From the edge at which a reset takes effect at a port, the port accepts no
+transfer while the logic behind it is in reset or flushing: ``frag_ready`` is
+low, ``pkt_valid`` is low, and ``s_axi_awready``, ``s_axi_wready`` and
+``s_axi_arready`` are low.
 
 Registers
 ---------
@@ -410,7 +457,8 @@ Offset  Name              Type  Reset  Fields
 0x28    PSN_OLDEST        RO    0      [23:0] O
 0x2C    PSN_NEXT          RO    0      [23:0] N
 0x30    PSN_LIMIT         RO    0      [23:0] L
-0x34    CREDIT_LIMIT      RO    0      [23:0] C, [31] unlimited, one cycle behind
+0x34    CREDIT_LIMIT      RO    0      [23:0] C, [31] unlimited, one cycle behind.
+                                       [23:0] has no meaning while [31] is set
 0x38    RING_OFFSET       RO    0      ring offset of the next fresh packet
 ======  ================  ====  =====  ==============================================
 
@@ -482,6 +530,7 @@ write to an enabled QP's connection field     SLVERR, no change
 disable while a packet of the QP is granted   the packet is sent whole, no new grant
 ACK for a stopped or disabled QP              counted in ACKS_IGNORED, no effect
 ENABLE set in the cycle of an ACK or NAK      the enable loads the initial state, the word is ignored and counted
+ENABLE cleared in the cycle of an ACK or NAK  the word is taken against the state before the write, then the QP is disabled
 ============================================  ====================================================
 
 In ``rtx_final`` the pacer adds these cases. A cycle's grant decision uses the

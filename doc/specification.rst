@@ -80,8 +80,12 @@ its first word, that is, with ``pkt_ready`` high the first word is transferred
 at the fourth edge after the grant edge. The cycles in between cover the
 header word, the ICRC stage and the output register. For
 back-to-back packets the next grant is made 3 cycles before the last word of
-the packet on the port, so the packets follow with no idle cycle. A packet is
-in progress from its grant.
+the packet on the port, so the packets follow with no idle cycle. While
+``pkt_ready`` stalls, the next grant can come as early as 5 words before the
+end of the packet on the port, that is while its last 5 words, the one in the
+output register included, are still to be transferred. The seven header words
+of the new packet must fit in the 12 words that the output stage can hold. A
+packet is in progress from its grant.
 
 **Rewind.** The NAK is registered at the port. In the following cycle the
 retransmit control selects the QP's state, takes the 24-bit modular
@@ -137,9 +141,10 @@ Constant                   Value                      Meaning
 =========================  =========================  ========================================
 FIFO_READ_LATENCY          3                          FIFO pop to data (request register,
                                                       macro, capture flop)
-BANK_ACCESS_DELAY          see rtx_replay_store       access presented to macro clock edge
-REPLAY_READ_LATENCY        see rtx_replay_store       read presented to ``read_data``, at most 8
-skid buffer depth          see rtx_tx_output          words in flight when ``pkt_ready`` falls
+BANK_ACCESS_DELAY          1                          access presented to macro clock edge
+REPLAY_READ_LATENCY        7 (8 at NUM_QP 8)          read presented to ``read_data``, at most 8
+skid buffer depth          11 words (12 entries)      words in flight when ``pkt_ready`` falls,
+                                                      beside the word in the output register
 =========================  =========================  ========================================
 
 Throughput and the head-of-line wait
@@ -158,7 +163,9 @@ QPs could send. Only replays go during that wait. The wait ends with an ACK
 for the head QP, or when the QP stops at its retry limit and its head fragment
 is discarded. A head QP with nothing outstanding may send one packet past its
 credit limit, so it can always draw the ACK that brings new credit. A head
-fragment of a stopped, disabled or absent QP is discarded at once.
+fragment of a stopped, disabled or absent QP is read out of the FIFO and
+discarded at one word a cycle, and the time this takes is given in *Interface
+of the fragment sender*, Segmentation and ring addressing.
 
 The bench reports two figures, ``throughput_pct`` and
 ``nak_latency_cycles``. Their exact definitions are in *Interface of the
@@ -322,15 +329,16 @@ Both revisions share the sources. ``rtx_sender`` has a parameter ``PACING``,
 scheduler as they are and the pacing decode of ``rtx_csr`` is not built. The
 top keeps its name and ports in both revisions.
 
-The base therefore elaborates to the logic it had before, but not to the same
-netlist. Synthesized up to technology mapping, it has the same cells of every
-type as the sources of commit 6442aa8, and ``make base-equivalence`` proves
-the two equivalent (Yosys, flops matched by name, macros and clock gates cut
-out with their inputs compared). The technology mapping depends on net names
-and cell order, which the new ports and wires change, so the flow's synthesis
-maps the base to 36,713 logic cells instead of 36,361, with 0.45% more cell
-area. A rebuild of ``rtx_base`` from these sources is therefore a new netlist,
-and its sign-off results do not carry over.
+The base therefore elaborates to the logic it had before pacing, but not to
+the same netlist. ``make base-equivalence`` proves it equivalent to commit
+eaa46cd, the last RTL before the pacing merge, with the RTL repairs made since
+applied to that commit from ``scripts/base_equivalence_repairs.patch`` (Yosys,
+flops matched by name, macros and clock gates cut out with their inputs
+compared). The technology mapping depends on net names and cell order, which
+the new ports and wires change, so the flow's synthesis maps the base to
+36,713 logic cells instead of 36,361, with 0.45% more cell area. A rebuild of
+``rtx_base`` from these sources is therefore a new netlist, and its sign-off
+results do not carry over.
 
 The flow's synthesis settings (ORFS, ``ABC_AREA = 1``, slow corner) give these
 sizes, counted as in Sizing of NUM_QP. The cell area is that of the synthesized
@@ -411,8 +419,13 @@ ingress counts (padded, truncated)    ing to core       request and acknowledge,
                                                         no count lost
 flush request and acknowledge         both ways         request and acknowledge through ``rtx_sync``
 ``rst_ing_n`` freeze                  ing to core       level through ``rtx_sync`` (flush pending)
-``rst_core_n`` hold of the ingress    core to ing       reset synchronizer on ``clk_ing``: ``frag_ready``
-                                                        low at once, released after two edges
+``rst_core_n`` hold of the ingress    core to ing       ``rtx_reset_sync_hold`` on ``clk_ing``, a
+                                                        synchronous clear of ``frag_ready`` and the
+                                                        FIFO write side: ``frag_ready`` low from the
+                                                        third edge, released after two edges
+``rst_core_n`` hold of AXI readies    core to axi       ``rtx_reset_sync_hold`` on ``clk_axi``, a
+                                                        synchronous clear: readies low from the
+                                                        third edge, released after two edges
 reset ports                           into own domain   ``rtx_reset_sync``, or its synchronously asserted
                                                         form where the domain feeds kept state
 ``clk_core`` and ``clk_axi``          both ways         synchronous, timed together
@@ -441,9 +454,25 @@ state, and apply it to them as a synchronous clear. These flops are:
   or half.
 * The FIFO read enable and read pointer (``rst_core_n``), since the read
   pointer is kept until the flush handshake clears it.
+* The AXI readies (``rst_core_n`` on ``clk_axi``, through
+  ``u_csr.u_reset_sync_core_axi_hold``) and ``frag_ready`` (``rst_core_n`` on
+  ``clk_ing``, through ``u_ingress.u_reset_sync_core_ing_hold``). The AXI
+  fabric and the aggregator run on through a core reset, and so do the AXI
+  request registers and the ingress port registers, which take a transfer
+  from the same ready. A ready cleared between edges could let the neighbor
+  count a transfer that the block did not take.
 
-The other flops of a domain are cleared at once, so a port's ready or valid
-output falls with the assertion.
+The other flops of a domain are cleared at once by its own reset, so
+``pkt_valid`` and the AXI response valids fall with the assertion, and so do
+the readies under the reset of their own interface.
+
+A ready under a core reset falls on an edge of its own clock. The first flop
+of the synchronizer takes the assertion at the first edge after it, the
+second flop at the next, and the ready flop is cleared at the third. An
+assertion inside the first flop's setup window may be taken one edge later,
+and the ready then falls at the fourth. A transfer taken at that edge or an
+earlier one completes as usual. An AXI request is answered, and an ingress
+word is part of the stream, so a fragment in progress is cut by the flush.
 
 **Flush handshake.** No FIFO pointer is ever cleared by one side alone. On
 ``rst_ing_n`` the write side freezes its pointer and holds ``frag_ready`` low,
@@ -474,8 +503,11 @@ total                                                  10      166.7
 
 Twelve cycles (200 ns) leave two in hand. This is 24 ``clk_core`` or 16
 ``clk_ing`` cycles. The flush itself runs after release, with ``frag_ready``
-low, so it does not lengthen the reset. In ``scan_mode`` the synchronizers are
-bypassed and no minimum applies.
+low, so it does not lengthen the reset. The minimum holds in ``scan_mode`` as
+well. The reset synchronizers are bypassed there, but the synchronous clears
+still act only at edges of their clocks and the flush handshake still crosses
+through ``rtx_sync``. A shorter core reset can clear the FIFO's read side and
+miss its write side, and the flush that follows then never ends.
 
 **Integration rules.** A reset of one domain leaves its neighbors running, so
 two neighbors must be reset with the block:
@@ -773,28 +805,40 @@ final drop.
 
 Changes after freeze:
 
-==========  ============================================  =====================================
-module      change                                        reason
-==========  ============================================  =====================================
-retransmit  a NAK in the register at a packet boundary    bench run ``priority`` failed: the
-            is granted in parallel with its rewind only   registered NAK went ahead of a flagged
-            when no other QP's priority flag is set       QP (NAK latency 17 cycles, limit 6),
-                                                          against the grant order above
-context     each connection field's clock gate opens in   sign-off setup at slow missed by
-            the cycle after the write, from a flop        0.175 ns on the gates' enables
-            beside the gate                               (launched at ``u_csr.reg_address``,
-                                                          gate clocked 0.83 ns earlier)
-retransmit  a QP's priority flag clears at its grant, or  bench run ``priority`` failed: an ACK
-            in the cycle after it owes no replay, and no  that left replays owed cleared the
-            longer at every ACK                           flag, and the next QP in round-robin
-                                                          order went first; a first form that
-                                                          cleared it at the ACK missed setup by
-                                                          3.88 ns in the routed rebuild
-context     CREDIT_LIMIT is read from a register per QP   the rebuild missed setup at slow by
-            that sums the send limit and the credit       1.93 ns at placement (1.08 ns after
-            distance, one cycle behind them               the tree) from the register address
-                                                          through the adder to the read data
-top, csr    parameter ``PACING``, the pacer and its       ``rtx_final`` adds transmit pacing
-            register decode, built only in ``rtx_final``  (Transmit pacing in rtx_final), and
-                                                          ``rtx_base`` keeps equivalent logic
-==========  ============================================  =====================================
+============  ============================================  =====================================
+module        change                                        reason
+============  ============================================  =====================================
+retransmit    a NAK in the register at a packet boundary    bench run ``priority`` failed: the
+              is granted in parallel with its rewind only   registered NAK went ahead of a flagged
+              when no other QP's priority flag is set       QP (NAK latency 17 cycles, limit 6),
+                                                            against the grant order above
+context       each connection field's clock gate opens in   sign-off setup at slow missed by
+              the cycle after the write, from a flop        0.175 ns on the gates' enables
+              beside the gate                               (launched at ``u_csr.reg_address``,
+                                                            gate clocked 0.83 ns earlier)
+retransmit    a QP's priority flag clears at its grant, or  bench run ``priority`` failed: an ACK
+              in the cycle after it owes no replay, and no  that left replays owed cleared the
+              longer at every ACK                           flag, and the next QP in round-robin
+                                                            order went first; a first form that
+                                                            cleared it at the ACK missed setup by
+                                                            3.88 ns in the routed rebuild
+context       CREDIT_LIMIT is read from a register per QP   the rebuild missed setup at slow by
+              that sums the send limit and the credit       1.93 ns at placement (1.08 ns after
+              distance, one cycle behind them               the tree) from the register address
+                                                            through the adder to the read data
+top, csr      parameter ``PACING``, the pacer and its       ``rtx_final`` adds transmit pacing
+              register decode, built only in ``rtx_final``  (Transmit pacing in rtx_final), and
+                                                            ``rtx_base`` keeps equivalent logic
+csr, ingress  the AXI readies and ``frag_ready`` are        a core reset cleared the AXI readies
+              cleared at once only by their own             and ``frag_ready`` between edges of
+              interface's reset, and by the core reset      their clock, so the neighbor could
+              through ``rtx_reset_sync_hold`` on their own  count a transfer that the block did
+              clock as a synchronous clear                  not take
+retransmit    a QP times out when its tick count plus one   the 8-bit tick count runs on past
+              is at or past ``TIMEOUT``, compared in 9      ``TIMEOUT`` and while ``TIMEOUT`` is
+              bits                                          0 and wraps at 256, so a ``TIMER``
+                                                            write that lowered ``TIMEOUT`` below
+                                                            a running count or turned timeouts on
+                                                            was met only after the wrap, up to
+                                                            256 ticks late
+============  ============================================  =====================================
