@@ -304,11 +304,18 @@ proc buffer_slow_stages {margin slew_limit round {tag ""} {weak_only 0}} {
 # kept the detour and lost (0.352 ns in the first half alone). A net whose pins' box spans more than
 # eco_direct_span keeps its guides: in the base's round 0 of 74c44ed the one such net chosen
 # (net21794, 107 x 1,002 um) came with a guide-tile iteration of the router that ran on one thread,
-# in its maze search, for over 30 minutes at 69 violations, and the run was stopped. The candidates
-# are read out of the paths first, since any query of another kind frees the path objects.
+# in its maze search, for over 30 minutes at 69 violations, and the run was stopped. A net whose
+# pins' box reaches over an SRAM keeps its guides too: in round 0 of 98f03d5 access_bank[0], whose box
+# lay over the FIFO's upper SRAM, ended with 12 shorts to the supply stripes on Metal4 and Metal5 there,
+# and the next round's route did not converge. The candidates are read out of the paths first, since
+# any query of another kind frees the path objects.
 proc direct_long_nets {margin min_distance min_wire_delay max_span} {
   set block [ord::get_db_block]
   set units [$block getDbUnitsPerMicron]
+  set macros {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} { lappend macros [$inst getBBox] }
+  }
   set candidates {}
   foreach path [find_timing_paths -path_delay max -group_path_count 2000 -endpoint_path_count 1 -slack_max $margin] {
     set previous ""
@@ -337,6 +344,14 @@ proc direct_long_nets {margin min_distance min_wire_delay max_span} {
     if {$distance < $min_distance * $units} continue
     set box [$net getTermBBox]
     if {max([$box dx], [$box dy]) > $max_span * $units} continue
+    set over_macro 0
+    foreach macro $macros {
+      if {[$box xMin] < [$macro xMax] && [$box xMax] > [$macro xMin] && [$box yMin] < [$macro yMax] && [$box yMax] > [$macro yMin]} {
+        set over_macro 1
+        break
+      }
+    }
+    if {$over_macro} continue
     dict set ::direct [$net getName] 1
     puts [format "eco: net [$net getName] routed again in its pins' box: %.3f ns of wire over %.0f um to [get_full_name $load]" \
       $wire_delay [expr {double($distance) / $units}]]

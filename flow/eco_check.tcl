@@ -21,6 +21,21 @@ extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $build_dir/eco/round_$round.spef
 read_corner_spefs $build_dir/eco/round_$round.spef
 
+# ROUTER VIOLATIONS
+# The route that made this database left its violations in its report, and a round with any is not
+# clean: the ECO of 98f03d5 read a base round as timing-clean that the router had left with 12 shorts.
+if {$round == 0} {
+  set route_report $build_dir/reports/6_2_route_drc.rpt
+} else {
+  set route_report $build_dir/reports/6_3_eco_drc_[expr {$round - 1}].rpt
+}
+if {![file exists $route_report]} {
+  error "no router report $route_report"
+}
+set report [open $route_report]
+set route_violations [regexp -all -line {^\s*violation type:} [read $report]]
+close $report
+
 # FIGURES
 set antenna_nets {}
 foreach pin [antenna_pins $build_dir/eco/antennas_$round.rpt] {
@@ -34,10 +49,10 @@ set hold [expr {min([worst_slack -min -scene slow], [worst_slack -min -scene fas
 set slews [sta::max_slew_violation_count]
 set caps [sta::max_capacitance_violation_count]
 set figures [open $build_dir/reports/6_3_eco.txt a]
-puts $figures [format "round %d  setup %7.3f ns  tns %8.3f ns  hold slow %6.3f fast %6.3f ns  slew %3d  cap %3d  clock pin slew %.3f ns  antenna nets %3d" \
+puts $figures [format "round %d  setup %7.3f ns  tns %8.3f ns  hold slow %6.3f fast %6.3f ns  slew %3d  cap %3d  clock pin slew %.3f ns  antenna nets %3d  router violations %d" \
   $round $setup [total_negative_slack -max] [worst_slack -min -scene slow] [worst_slack -min -scene fast] \
-  $slews $caps $clock_slew [dict size $antenna_nets]]
+  $slews $caps $clock_slew [dict size $antenna_nets] $route_violations]
 close $figures
-if {$setup >= 0 && $hold >= 0 && $slews == 0 && $caps == 0 && $clock_slew <= $clock_slew_target && ![dict size $antenna_nets]} {
+if {$setup >= 0 && $hold >= 0 && $slews == 0 && $caps == 0 && $clock_slew <= $clock_slew_target && ![dict size $antenna_nets] && !$route_violations} {
   close [open $build_dir/eco/round_$round.clean w]
 }
