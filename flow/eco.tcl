@@ -85,6 +85,7 @@ proc move_clock_pins {target} {
     if {![dict exists $leaves $root]} { dict set leaves $root $nets }
   }
   set left {}
+  set far {}
   foreach pin $over {
     set net [sta::sta_to_db_net [$pin net]]
     set root [clock_tree_root [$net getName]]
@@ -114,6 +115,35 @@ proc move_clock_pins {target} {
     $sink connect $best
     lappend ::spanned [$best getName]
     lappend left [$net getName]
+    if {$best_length > $::eco_clock_reach * [[ord::get_db_block] getDbUnitsPerMicron]} {
+      dict lappend far [$best getName] [list $pin $sink]
+    }
+  }
+
+  # A register far from every leaf of its tree keeps a long last wire wherever it moves. In the
+  # final's run of d606f04 the synchronizer u_csr.u_reset_sync_core_axi_hold, placed beside the
+  # other reset synchronizers at y = 2,049 um, was about 1,000 um from the nearest clk_axi leaf, and
+  # moved between two leaves from round to round at 0.21 to 0.30 ns. Such registers get a buffer of
+  # their own beside them, fed from the leaf.
+  dict for {name sinks} $far {
+    set x 0
+    set y 0
+    set pins {}
+    foreach entry $sinks {
+      lassign $entry pin sink
+      lassign [[$sink getInst] getLocation] sink_x sink_y
+      incr x $sink_x
+      incr y $sink_y
+      lappend pins $pin
+    }
+    set units [[ord::get_db_block] getDbUnitsPerMicron]
+    set location [list [expr {double($x) / [llength $sinks] / $units}] [expr {double($y) / [llength $sinks] / $units}]]
+    set number [llength $::clock_repeaters]
+    insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets -of_objects [lindex $pins 0]] -load_pins $pins \
+      -buffer_name eco_clock_repeater_${::round}_$number -net_name eco_clock_repeater_net_${::round}_$number -location $location
+    lappend ::clock_repeaters eco_clock_repeater_${::round}_$number
+    lappend ::spanned eco_clock_repeater_net_${::round}_$number
+    puts "eco: [llength $sinks] clock pins on $name get a buffer of their own at $location"
   }
 
   # A leaf whose every pin moved away is removed with the branch above it that then drives nothing
@@ -761,8 +791,10 @@ set eco_stage_slew 0.5                                   ;# ns at slow, on paths
 set eco_direct_distance 250                              ;# um from a driver to its path's pin
 set eco_direct_wire_delay 0.1                            ;# ns at slow in that wire
 set eco_direct_span 700                                  ;# um, longest side of the pins' box
+set eco_clock_reach 250                                  ;# um from a moved clock pin to its leaf's driver
 set direct {}
 set spanned {}
+set clock_repeaters {}
 move_clock_pins $clock_slew_target
 set electrical_buffers 0
 set electrical_done {}
