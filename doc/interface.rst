@@ -286,8 +286,10 @@ Same-cycle events on one QP are combined as follows:
 
 The timer counts ticks of a global prescaler that gives one tick every
 ``TIMER.TICK`` + 1 core cycles. The tick count is 0 when the timer starts to
-run. A QP times out when its tick count reaches ``TIMER.TIMEOUT``, so between
-(TIMEOUT - 1) x (TICK + 1) and TIMEOUT x (TICK + 1) cycles after the restart.
+run. The count is 8 bits wide and wraps at 256, which it can reach only
+while ``TIMEOUT`` is 0. A QP times out when its tick count reaches
+``TIMER.TIMEOUT``, so between (TIMEOUT - 1) x (TICK + 1) and TIMEOUT x
+(TICK + 1) cycles after the restart.
 ``TIMEOUT`` of 0 disables timeouts. A ``TIMER`` write applies to running
 timers at once. A QP whose count is at or past the new ``TIMEOUT`` times out
 at the next tick, and after a ``TICK`` write the next tick comes within

@@ -332,6 +332,15 @@ package rtx_model_pkg;
     int          words;
   } qp_packet_t;
 
+  // A TIMER write is in force from first_edge at the earliest and from
+  // last_edge on. It applies to running timers at once: a QP whose tick count
+  // is at or past the new TIMEOUT times out at the next tick.
+  typedef struct {
+    longint      first_edge;
+    longint      last_edge;
+    logic [31:0] timer;
+  } qp_timer_write_t;
+
 `ifdef RTX_PACING
   // A pacing write is first held in one cycle from first_edge to last_edge, so
   // the model steps from first_edge on may already use the new value.
@@ -369,6 +378,10 @@ package rtx_model_pkg;
     int          timeout_low;
     int          timeout_high;
     int          retry_limit;
+    int          tick_period;        // TICK + 1
+    qp_timer_write_t timer_writes [$];
+    bit          timer_open;         // a TIMER write may or may not be in force in this step
+    longint      timer_grace;        // no timeout is forced before this edge
 `ifdef RTX_PACING
     qp_pace_write_t pace_writes [$];
     int          pace_base;
@@ -399,6 +412,7 @@ package rtx_model_pkg;
       tick = timer[15:0];
       timeout = timer[23:16];
       retry_limit = timer[26:24];
+      tick_period = tick + 1;
       if (timeout == 0) begin
         timeout_low = 0;
         timeout_high = 0;
@@ -406,6 +420,87 @@ package rtx_model_pkg;
         timeout_low = (timeout - 1) * (tick + 1) - TIMER_SLACK;
         timeout_high = timeout * (tick + 1) + TIMER_SLACK;
       end
+    endfunction
+
+    // Core reset: the reset value is in force at once and no write is pending.
+    function void reset_timer(logic [31:0] timer);
+      timer_writes = {};
+      timer_open = 0;
+      timer_grace = 0;
+      set_timer(timer);
+    endfunction
+
+    function void add_timer_write(longint first_edge, longint last_edge, logic [31:0] timer);
+      qp_timer_write_t write;
+      write.first_edge = first_edge < last_edge ? first_edge : last_edge;
+      write.last_edge = last_edge;
+      write.timer = timer;
+      timer_writes.push_back(write);
+    endfunction
+
+    // A TICK change keeps the count, so the restart window moves to where the
+    // new tick period gives the same count at the write.
+    static function void carry_restart(inout longint low, inout longint high, qp_timer_write_t write,
+                                       int old_period);
+      int     new_period;
+      longint most;
+      longint least;
+      new_period = int'(write.timer[15:0]) + 1;
+      if (new_period == old_period)
+        return;
+      most = write.last_edge > low ? (write.last_edge - low + old_period - 1) / old_period : 0;
+      least = write.first_edge > high ? (write.first_edge - high) / old_period : 0;
+      low = write.first_edge - (most + 1) * new_period;
+      high = write.last_edge - least * new_period;
+    endfunction
+
+    // TIMER writes at step t: those in force by t are applied, and one whose
+    // window covers t leaves the step open to both values.
+    function void step_timer(longint t);
+      while (timer_writes.size() > 0 && timer_writes[0].last_edge <= t) begin
+        foreach (candidates[index])
+          carry_restart(candidates[index].restart_low, candidates[index].restart_high, timer_writes[0],
+                        tick_period);
+        set_timer(timer_writes[0].timer);
+        timer_grace = timer_writes[0].last_edge + tick_period + TIMER_SLACK;
+        void'(timer_writes.pop_front());
+      end
+      timer_open = timer_writes.size() > 0 && timer_writes[0].first_edge <= t;
+    endfunction
+
+    // Timeout bounds of one candidate at t. While a write is open, either value
+    // may give the timeout and none is forced. Once in force, a write forces
+    // the timeout of a count at or past its TIMEOUT only after a tick period.
+    function void timeout_bounds(qp_state_t state, longint t, output bit possible, output bit forced);
+      possible = 0;
+      forced = 0;
+      if (!running(state))
+        return;
+      possible = timeout_high > 0 && t >= state.restart_low + timeout_low;
+      if (timer_open) begin
+        qp_timer_write_t write;
+        longint          low;
+        longint          high;
+        int              timeout;
+        int              period;
+        write = timer_writes[0];
+        timeout = write.timer[23:16];
+        period = int'(write.timer[15:0]) + 1;
+        low = state.restart_low;
+        high = state.restart_high;
+        carry_restart(low, high, write, tick_period);
+        if (timeout != 0 && t >= low + (timeout - 1) * period - TIMER_SLACK)
+          possible = 1;
+        return;
+      end
+      forced = timeout_high > 0 && t >= state.restart_high + timeout_high && t >= timer_grace;
+    endfunction
+
+    // Retry limits that a rewind at t may meet.
+    function void step_limits(output int limits [$]);
+      limits = {retry_limit};
+      if (timer_open && int'(timer_writes[0].timer[26:24]) != retry_limit)
+        limits.push_back(int'(timer_writes[0].timer[26:24]));
     endfunction
 
     function void add_event(longint cycle, int kind, logic [23:0] psn, logic [7:0] syndrome);
@@ -525,7 +620,7 @@ package rtx_model_pkg;
 
     // Successor states of one candidate at cycle t.
     function void successors(qp_state_t state, bit has_word, qp_event_t word, bit timeout, bit grant,
-                             logic [23:0] psn, int words, longint t);
+                             logic [23:0] psn, int words, longint t, int limit);
       qp_state_t after;
       qp_state_t granted;
       bit        taken_ack;
@@ -549,7 +644,7 @@ package rtx_model_pkg;
       after.charge = 0;
 `endif
 
-      if (!timeout && running(state) && timeout_high > 0) begin
+      if (!timeout && running(state) && timeout_high > 0 && !timer_open && t >= timer_grace) begin
         if (t - timeout_high + 1 > after.restart_low)
           after.restart_low = t - timeout_high + 1;
         if (after.restart_low > after.restart_high)
@@ -594,9 +689,9 @@ package rtx_model_pkg;
         if (!running(state))
           return;
         if (!taken_ack && !taken_nak) begin
-          if (t - timeout_low < after.restart_high)
+          if (!timer_open && t - timeout_low < after.restart_high)
             after.restart_high = t - timeout_low;
-          if (t - timeout_high > after.restart_low)
+          if (!timer_open && t > timer_grace && t - timeout_high > after.restart_low)
             after.restart_low = t - timeout_high;
           if (after.restart_low > after.restart_high)
             return;
@@ -607,7 +702,7 @@ package rtx_model_pkg;
 
       // REWIND
       if (rewind) begin
-        if (state.retries == retry_limit) begin
+        if (state.retries == limit) begin
           after.stopped = 1;
           after.exhausted = 1;
           rewind = 0;
@@ -746,6 +841,7 @@ package rtx_model_pkg;
       bit        must_grant;
       bit        timeout_possible;
       bit        timeout_forced;
+      int        limits [$];
       qp_state_t state;
 
       model_edge = t;
@@ -817,13 +913,14 @@ package rtx_model_pkg;
 `ifdef RTX_PACING
       apply_pace_writes(t);
 `endif
+      step_timer(t);
+      step_limits(limits);
       foreach (candidates[index]) begin
         state = candidates[index];
         packet_index = state.packets_done - packets_base;
         have_packet = packet_index < packets.size() && packets[packet_index].grant_low <= t;
         must_grant = have_packet && t >= packets[packet_index].grant_high;
-        timeout_possible = running(state) && timeout_high > 0 && t >= state.restart_low + timeout_low;
-        timeout_forced = running(state) && timeout_high > 0 && t >= state.restart_high + timeout_high;
+        timeout_bounds(state, t, timeout_possible, timeout_forced);
         for (int grant = 0; grant < 2; grant++) begin
           if (grant == 0 && must_grant)
             continue;
@@ -834,12 +931,14 @@ package rtx_model_pkg;
               continue;
             if (timeout == 1 && !timeout_possible)
               continue;
-            produced = {};
-            successors(state, has_word, word, timeout[0], grant[0],
-                       have_packet ? packets[packet_index].psn : 24'h0,
-                       have_packet ? packets[packet_index].words : 0, t);
-            foreach (produced[produced_index])
-              merge(produced[produced_index]);
+            foreach (limits[limit_index]) begin
+              produced = {};
+              successors(state, has_word, word, timeout[0], grant[0],
+                         have_packet ? packets[packet_index].psn : 24'h0,
+                         have_packet ? packets[packet_index].words : 0, t, limits[limit_index]);
+              foreach (produced[produced_index])
+                merge(produced[produced_index]);
+            end
           end
         end
       end
@@ -1021,10 +1120,10 @@ package rtx_model_pkg;
     logic [31:0] timer;
     qp_config_t  qp_config [MAX_QP];
     bit          enabled [MAX_QP];
+    longint      write_taken;        // edge at which the block took the write's address and data
 `ifdef RTX_PACING
     int          pace_rate [MAX_QP];
     int          pace_burst [MAX_QP];
-    longint      write_taken;        // edge at which the block took the write's address and data
 `endif
 
     // FRAGMENTS
@@ -1086,7 +1185,7 @@ package rtx_model_pkg;
         pace_burst[qp] = 0;
 `endif
         clear_content(qp, 0);
-        qps[qp].set_timer(timer);
+        qps[qp].reset_timer(timer);
         qps[qp].add_event(cycle, EVENT_RESET, 0, 0);
       end
       for (int counter = 0; counter < COUNTERS; counter++) begin
@@ -1152,7 +1251,7 @@ package rtx_model_pkg;
           REG_TIMER: begin
             timer = data & 32'h07FFFFFF;
             for (int index = 0; index < num_qp; index++)
-              qps[index].set_timer(timer);
+              qps[index].add_timer_write(write_taken + 2, cycle - 1, timer);
           end
           default: return 2;
         endcase

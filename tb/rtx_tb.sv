@@ -116,6 +116,12 @@ module rtx_tb;
   real         ing_period;
   real         ing_phase;
   realtime     ing_edge_time;
+  realtime     ing_rise_time;
+  realtime     axi_rise_time;
+  bit          edge_watch;                  // judge the edge rule
+  int          words_in_core_reset;         // fragment words taken while rst_core_n alone was low
+  int          requests_in_core_reset;      // AXI address and data transfers taken then
+  int          edge_breaks;                 // output changes against the edge rule
   longint      core_cycle;
   longint      ing_cycle;
   rtx_model    model;
@@ -154,8 +160,10 @@ module rtx_tb;
     #(2.0);
     forever begin
       sample_core();
-      if (!clk_axi)
+      if (!clk_axi) begin
         sample_axi();
+        axi_rise_time = $realtime;
+      end
       core_cycle++;
       clk_core = 1'b1;
       clk_axi = ~clk_axi;
@@ -176,6 +184,7 @@ module rtx_tb;
       frag_valid_s = frag_valid;
       frag_ready_s = frag_ready;
       ing_cycle++;
+      ing_rise_time = $realtime;
       clk_ing = 1'b1;
       ing_edge_time = $realtime;
       #(ing_period / 2.0);
@@ -271,15 +280,18 @@ module rtx_tb;
     end
   end
 
-  // Ready must stay low while either reset is low (sampled on clk_ing).
+  // Ready must stay low while the ingress reset is low, and while the core
+  // reset is low from the fourth clk_ing edge on. The core reset reaches the
+  // ready flop through a two-flop synchronizer and clears it at the third edge.
   int ing_reset_age;
+  int ing_core_reset_age;
   always @(posedge clk_ing) begin
-    if (!rst_ing_n || !rst_core_n)
-      ing_reset_age++;
-    else
-      ing_reset_age = 0;
-    if (checking && ing_reset_age >= 2 && frag_ready_s === 1'b1)
+    ing_reset_age = rst_ing_n ? 0 : ing_reset_age + 1;
+    ing_core_reset_age = rst_core_n ? 0 : ing_core_reset_age + 1;
+    if (checking && (ing_reset_age >= 2 || ing_core_reset_age >= 4) && frag_ready_s === 1'b1)
       fail("frag_ready high during a reset");
+    if (!rst_core_n && rst_ing_n && frag_valid_s === 1'b1 && frag_ready_s === 1'b1)
+      words_in_core_reset++;
   end
 
   // ==========================================================================
@@ -335,6 +347,8 @@ module rtx_tb;
   // ==========================================================================
   longint axi_timeout_cycles = 400;
   longint axi_write_taken;          // edge that took the address and data of the last write
+  longint axi_write_answered;       // edge that took its response
+  int     axi_write_address;
   bit     axi_write_open;           // taken and not yet answered
 
   task automatic axi_idle();
@@ -389,13 +403,16 @@ module rtx_tb;
       if (address_done && data_done && !taken) begin
         taken = 1;
         axi_write_taken = core_cycle;
+        axi_write_address = address;
         axi_write_open = 1;
+        model.write_taken = core_cycle;
       end
       if (bvalid_s && bready_s) begin
         if (!(address_done && data_done))
           fail($sformatf("AXI write response at 0x%03x before address and data were taken", address));
         response = bresp_s;
         response_cycle = core_cycle;
+        axi_write_answered = core_cycle;
         axi_write_open = 0;
         s_axi_bready <= #(DRIVE_DELAY) 1'b0;
         done = 1;
@@ -525,17 +542,43 @@ module rtx_tb;
     endcase
   endfunction
 
-  // AXI ready must stay low while the AXI or core reset is low.
+  // AXI ready must stay low while the AXI reset is low, and while the core
+  // reset is low from the fourth clk_axi edge on, as for frag_ready.
   int axi_reset_age;
+  int axi_core_reset_age;
   always @(posedge clk_axi) begin
-    if (!rst_axi_n || !rst_core_n)
-      axi_reset_age++;
-    else
-      axi_reset_age = 0;
-    if (checking && axi_reset_age >= 2 &&
+    axi_reset_age = rst_axi_n ? 0 : axi_reset_age + 1;
+    axi_core_reset_age = rst_core_n ? 0 : axi_core_reset_age + 1;
+    if (checking && (axi_reset_age >= 2 || axi_core_reset_age >= 4) &&
         (awready_s === 1'b1 || wready_s === 1'b1 || arready_s === 1'b1))
       fail("AXI ready high during a reset");
+    if (!rst_core_n && rst_axi_n)
+      requests_in_core_reset += (awvalid_s && awready_s) + (wvalid_s && wready_s) + (arvalid_s && arready_s);
   end
+
+  // EDGE RULE
+  // Every AXI output changes only at a clk_axi rising edge and frag_ready only
+  // at a clk_ing rising edge. Only the port's own reset may act between edges.
+  function automatic void edge_rule(string name, logic [31:0] value, logic own_reset_n, string clock,
+                                    realtime rise_time);
+    if (!edge_watch || !checking || own_reset_n !== 1'b1)
+      return;
+    if ($realtime != rise_time) begin
+      edge_breaks++;
+      fail($sformatf("%s changed to 0x%0h at %0.3f ns, %0.3f ns after the last %s rising edge (rst_core_n %b)",
+                     name, value, $realtime, $realtime - rise_time, clock, rst_core_n));
+    end
+  endfunction
+
+  always @(s_axi_awready) edge_rule("s_axi_awready", 32'(s_axi_awready), rst_axi_n, "clk_axi", axi_rise_time);
+  always @(s_axi_wready)  edge_rule("s_axi_wready", 32'(s_axi_wready), rst_axi_n, "clk_axi", axi_rise_time);
+  always @(s_axi_arready) edge_rule("s_axi_arready", 32'(s_axi_arready), rst_axi_n, "clk_axi", axi_rise_time);
+  always @(s_axi_bvalid)  edge_rule("s_axi_bvalid", 32'(s_axi_bvalid), rst_axi_n, "clk_axi", axi_rise_time);
+  always @(s_axi_bresp)   edge_rule("s_axi_bresp", 32'(s_axi_bresp), rst_axi_n, "clk_axi", axi_rise_time);
+  always @(s_axi_rvalid)  edge_rule("s_axi_rvalid", 32'(s_axi_rvalid), rst_axi_n, "clk_axi", axi_rise_time);
+  always @(s_axi_rdata)   edge_rule("s_axi_rdata", s_axi_rdata, rst_axi_n, "clk_axi", axi_rise_time);
+  always @(s_axi_rresp)   edge_rule("s_axi_rresp", 32'(s_axi_rresp), rst_axi_n, "clk_axi", axi_rise_time);
+  always @(frag_ready)    edge_rule("frag_ready", 32'(frag_ready), rst_ing_n, "clk_ing", ing_rise_time);
 
   // ==========================================================================
   // MAC, RESPONDER AND MONITORS (clk_core)
@@ -914,10 +957,13 @@ module rtx_tb;
 
   // Step the model to cycle limit, noting at each cycle whether some QP surely could send.
   function automatic void advance_model(longint limit);
+    // A pacing or TIMER write may land from the second edge after it was
+    // taken, and the model learns of it only at the response.
 `ifdef RTX_PACING
-    // A pacing write may land from the second edge after it was taken, and
-    // the model learns of it only at the response.
     if (axi_write_open && limit > axi_write_taken + 1)
+      limit = axi_write_taken + 1;
+`else
+    if (axi_write_open && axi_write_address == REG_TIMER && limit > axi_write_taken + 1)
       limit = axi_write_taken + 1;
 `endif
     while (model_cycle < limit) begin

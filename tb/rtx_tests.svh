@@ -652,6 +652,9 @@
     wait_idle();
     check_qp(4);
 
+    // TIMER written while a timer runs past the new TIMEOUT.
+    timer_writes_while_running(2);
+
     // Loss with automatic recovery through the timer, on the remaining QPs.
     responder_auto = 1;
     coalesce = 1;
@@ -1038,6 +1041,9 @@
     check_everything();
     recover_core();
     wait_core(300);
+
+    // rst_core_n alone at offsets through the clk_axi and clk_ing periods.
+    core_reset_offsets();
     finish_traffic();
   endtask
 

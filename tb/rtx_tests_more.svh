@@ -902,3 +902,225 @@
       reset_in_count(1, delay * 3);
     finish_traffic();
   endtask
+
+  // ==========================================================================
+  // CORE RESET AGAINST THE READY OUTPUTS
+  // ==========================================================================
+  // rst_core_n alone falls offset ns after a rising edge of clk_axi or
+  // clk_ing, with fragment words flowing and a TIMER write and an ID read on
+  // offer, before the assertion (request_edges below 0) or that many clk_axi
+  // edges after it. Both requests must be answered. A fragment that starts
+  // after the reset must be kept, so the probe behind the flush is discarded
+  // at the head and recorded.
+  int odd_reads;                     // ID reads answered OKAY with other data
+  int lost_writes;                   // OKAY writes that the reset cleared
+
+  task automatic core_reset_at(input int point, input bit ingress_edge, input real offset, input int request_edges);
+    localparam logic [31:0] TIMER_RESET = 32'h0710FFFF;
+    localparam logic [31:0] TIMER_PROBE = 32'h06331234;
+    rtx_fragment probe;
+    logic [31:0] timer;
+    logic [31:0] value;
+    int          response;
+    bit          done;
+    longint      address_cycle;
+    longint      response_cycle;
+    longint      start;
+    logic [31:0] discarded;
+    logic [31:0] tag;
+    logic [31:0] qp;
+
+    // words on offer: short fragments of absent QPs leave the head at once
+    for (int index = 0; index < 8; index++)
+      void'(queue_fragment(random_range(model.num_qp, 199), random_range(1, 4) * 8, KIND_NORMAL));
+    repeat (6) @(posedge clk_ing);
+
+    if (ingress_edge)
+      @(posedge clk_ing);
+    else
+      @(posedge clk_axi);
+    fork
+      begin
+        #(offset);
+        reset_pulse(1, 200.0);
+      end
+      begin
+        if (request_edges >= 0) begin
+          #(offset);
+          repeat (request_edges) @(posedge clk_axi);
+        end
+        fork
+          write_register(REG_TIMER, TIMER_PROBE, 4'hF, point % 3);
+          begin
+            axi_read(REG_ID, value, response, done, address_cycle, response_cycle);
+            if (!done)
+              fail($sformatf("core reset %0d: ID read on offer at the reset was not answered", point));
+            else if (response == 2 ? value != 0 : response != 0)
+              fail($sformatf("core reset %0d: ID read on offer at the reset returned 0x%08x with response %0d",
+                             point, value, response));
+            else if (response == 0 && value != (32'h52540100 | model.num_qp)) begin
+              // A read taken while the core is in reset returns undefined data.
+              odd_reads++;
+              $display("core reset %0d: ID read taken at %0d, rst_core_n low from %0d, answered OKAY with 0x%08x",
+                       point, address_cycle, epoch, value);
+            end
+          end
+        join
+      end
+    join
+
+    // flush, then the fragment on the port runs out into the dropping ingress
+    start = core_cycle;
+    while (agg_current != null || frag_ready_s !== 1'b1) begin
+      @(posedge clk_ing);
+      if (core_cycle - start > 4000) begin
+        fail($sformatf("core reset %0d: ingress not ready again within 4000 cycles", point));
+        break;
+      end
+    end
+
+    probe = queue_fragment(200 + point % 50, 64, KIND_NORMAL);
+    while (agg_busy())
+      @(posedge clk_ing);
+    wait_core(60);
+    model.retire_discards();
+    read_value(REG_FRAGMENTS_DISCARDED, discarded);
+    read_value(REG_DISCARD_TAG, tag);
+    read_value(REG_DISCARD_QP, qp);
+    if (discarded < 1 || discarded > 2 || tag != probe.tag || qp != {24'h0, probe.qp})
+      fail($sformatf("core reset %0d: probe fragment tag %08x of QP %0d not kept after the reset: %s", point,
+                     probe.tag, probe.qp, $sformatf("FRAGMENTS_DISCARDED %0d, DISCARD_TAG %08x, DISCARD_QP %0d",
+                                                    discarded, tag, qp)));
+
+    // A write that met the core in reset may be cleared, but never split.
+    axi_read(REG_TIMER, timer, response, done, address_cycle, response_cycle);
+    if (!done || response != 0 || (timer != TIMER_PROBE && timer != TIMER_RESET))
+      fail($sformatf("core reset %0d: TIMER reads 0x%08x (response %0d) after a write of 0x%08x around the reset",
+                     point, timer, response, TIMER_PROBE));
+    else if (timer != model.timer) begin
+      lost_writes++;
+      model.write_taken = core_cycle - 2;
+      void'(model.write_register(REG_TIMER, timer, 4'hF, core_cycle));
+    end
+  endtask
+
+  // Requests offered up to three clk_axi edges after the assertion reach the
+  // last edge at which the readies may still be high. The edge rule is judged
+  // from here to the end of the run.
+  task automatic core_reset_offsets();
+    int resets;
+    int words_before;
+    int requests_before;
+    edge_watch = 1;
+    agg_idle_percent = 0;
+    words_before = words_in_core_reset;
+    requests_before = requests_in_core_reset;
+    resets = 0;
+
+    // through the clk_axi period, requests on offer first
+    for (int step = 0; step < 10; step++) begin
+      core_reset_at(resets, 0, 0.2 + step * 16.667 / 10.0, -1);
+      resets++;
+    end
+
+    // through the clk_ing period, requests after the assertion
+    for (int step = 0; step < 8; step++) begin
+      core_reset_at(resets, 1, 0.2 + step * 12.5 / 8.0, step % 4);
+      resets++;
+    end
+    $display("core reset offsets: %0d resets, %0d output changes between edges, %0d AXI transfers and %0d fragment words taken with rst_core_n low",
+             resets, edge_breaks, requests_in_core_reset - requests_before, words_in_core_reset - words_before);
+    $display("core reset offsets: %0d ID reads taken in the reset answered OKAY without the ID, %0d TIMER writes answered OKAY and cleared",
+             odd_reads, lost_writes);
+    check_register(REG_ID);
+    recover_core();
+    background_traffic(6);
+    wait_core(300);
+  endtask
+
+  // ==========================================================================
+  // TIMER WRITES WHILE A TIMER RUNS
+  // ==========================================================================
+  // One QP's packet stays unacknowledged, and TIMER is written wait_cycles
+  // after its grant with a TIMEOUT that the count has passed. The replay must
+  // start within TIMEOUT x (TICK + 1) cycles of the write's response, plus one
+  // edge from the rewind to the grant (eligibility uses the state held at the
+  // start of the cycle) and the grant lead.
+  task automatic timer_write_round(input int qp, input logic [31:0] start_timer, input int wait_cycles,
+                                   input logic [31:0] new_timer);
+    int          first;
+    int          sent;
+    int          replay;
+    longint      grant;
+    longint      taken;
+    longint      answered;
+    longint      latest;
+    longint      start;
+    logic [23:0] psn;
+    write_register(REG_TIMER, start_timer);
+    first = log_first.size();
+    void'(queue_fragment(qp, 64, KIND_NORMAL));
+    wait_packets(qp, 1);
+    sent = first;
+    while (sent < log_first.size() && log_qp[sent] != qp)
+      sent++;
+    if (sent >= log_first.size()) begin
+      fail($sformatf("TIMER write: no packet of QP %0d", qp));
+      return;
+    end
+    grant = log_first[sent] - GRANT_LEAD;
+    psn = log_psn[sent];
+
+    wait_core(int'(grant + wait_cycles - core_cycle));
+    write_register(REG_TIMER, new_timer, 4'hF, 0);
+    taken = axi_write_taken;
+    answered = axi_write_answered;
+    latest = answered + longint'(new_timer[23:16]) * (longint'(new_timer[15:0]) + 1) + 1 + GRANT_LEAD;
+
+    // replay, waited for past the bound to measure a late one
+    replay = -1;
+    start = core_cycle;
+    while (replay < 0 && core_cycle - start < 3000) begin
+      @(posedge clk_core);
+      for (int index = sent + 1; index < log_first.size(); index++)
+        if (replay < 0 && log_qp[index] == qp)
+          replay = index;
+    end
+    if (replay < 0)
+      fail($sformatf("TIMER 0x%08x written %0d cycles after the grant of QP %0d PSN %06x: no replay within 3000 cycles",
+                     new_timer, taken - grant, qp, psn));
+    else if (log_psn[replay] != psn || log_first[replay] - GRANT_LEAD <= taken + 1)
+      fail($sformatf("TIMER 0x%08x: QP %0d sent PSN %06x at %0d, expected the replay of PSN %06x after the write taken at %0d",
+                     new_timer, qp, log_psn[replay], log_first[replay], psn, taken));
+    else if (log_first[replay] > latest)
+      fail($sformatf("TIMER 0x%08x written %0d cycles after the grant of QP %0d PSN %06x: replay at %0d, %0d cycles after the response at %0d, latest %0d",
+                     new_timer, taken - grant, qp, psn, log_first[replay], log_first[replay] - answered, answered,
+                     latest));
+    else
+      $display("TIMER 0x%08x written %0d cycles after the grant of QP %0d PSN %06x: replay %0d cycles after the response (latest %0d)",
+               new_timer, taken - grant, qp, psn, log_first[replay] - answered, latest - answered);
+    send_ack(qp, psn);
+    wait_idle();
+  endtask
+
+  // Only the QP under test stays enabled, so its timer is the only one running.
+  task automatic timer_writes_while_running(input int qp);
+    bit was_enabled [MAX_QP];
+    wait_idle();
+    for (int other = 0; other < model.num_qp; other++) begin
+      was_enabled[other] = model.enabled[other];
+      if (other != qp && model.enabled[other])
+        disable_qp(other);
+    end
+
+    // TICK 8: TIMEOUT 250 lowered to 6 at a count above 100
+    timer_write_round(qp, 32'h07FA0008, 1000, 32'h07060008);
+
+    // TICK 4: timeouts off, then TIMEOUT 3 at a count above 100
+    timer_write_round(qp, 32'h07000004, 530, 32'h07030004);
+
+    write_register(REG_TIMER, timer_value(7, 20, 3));
+    for (int other = 0; other < model.num_qp; other++)
+      if (other != qp && was_enabled[other])
+        enable_qp(other);
+  endtask
