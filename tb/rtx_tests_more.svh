@@ -948,6 +948,11 @@
         if (request_edges >= 0) begin
           #(offset);
           repeat (request_edges) @(posedge clk_axi);
+          // Each delayed assignment of the AXI tasks runs as a blocking delay in this simulator, so
+          // a write takes 6 ns to put itself on offer. Started closer than that to a clk_axi edge, a
+          // task missed the edge at which its address was taken (reset 10 of the line-coverage build).
+          if (axi_rise_time + 2.0 * core_period - $realtime < 6.0 * DRIVE_DELAY + 0.5)
+            @(posedge clk_axi);
         end
         fork
           write_register(REG_TIMER, TIMER_PROBE, 4'hF, point % 3);
