@@ -714,6 +714,9 @@ proc advance_port_registers {round setup_margin skew_margin} {
       if {$above_net eq "NULL"} break
       set gain [expr {$leaf_input - [balance_pin_arrival [get_pins [$inst getName]/A]]}]
       if {$gain > $room} break
+      # The kit's cells allow a fanout of 8. In the final's run of 180b455 three groups hung on
+      # clknet_6_29_0_clk_core_regs took its buffer to 11, and sign-off failed on fanout.
+      if {[llength [balance_loads $above_net]] >= 8} continue
       set chosen $above_net
       set chosen_input [get_pins [$inst getName]/A]
       set chosen_gain $gain
