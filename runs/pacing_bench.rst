@@ -230,3 +230,45 @@ Limits
 * Coverage of the final was run on commit b9c524e only: 99.8% of lines (1,164
   of 1,166) and 99.5% of branches (552 of 555), with every line and branch of
   the pacer reached.
+
+Floor clamp on every QP
+-----------------------
+
+The sign-off draw of ``rtx_final`` left one mutant in the pacer: bit 4 of the
+constant in QP 4's floor test (``spent_filled[22:18] == 5'h1E``) inverted, so
+that QP 4's bucket is never clamped to the floor. The ``nak`` phase took only
+QP 0 down to the floor, and no other phase gives a QP more than 1,024 words
+of debt.
+
+The floor rounds of the ``nak`` phase now run on every QP. Each QP sends a
+full window of four 1,024-byte packets unpaced, is set to ``BURST`` 0 and is
+rewound by NAKs of the whole window, QP 0 three times at ``RATE`` 32 and
+every other QP four times at ``RATE`` 64. A 64-byte fragment is then queued
+behind the last replay. The round checks that the fresh packet is granted no
+later than 3 + ceil(262,144 / ``RATE``) edges after the last replay's grant,
+and the bucket replay of *Reference model* requires it at exactly the edge
+at which the clamped bucket is back at 0. The phase budget goes from 120,000
+to 200,000 cycles.
+
+We built the bench with ``verilator`` against the sign-off's mutated netlist
+(``-O0``) and ran ``+test=nak +seed=3 +pace=nak +signoff_mutant=30``. The run
+fails on QP 4 and passes with no mutant selected:
+
+.. code-block:: text
+
+   floor: QP 3 at RATE 64, last replay granted at 54004, fresh packet at 58103, at the latest 58103
+   floor: QP 4 at RATE 64, last replay granted at 61456, fresh packet at 67985, at the latest 65555
+   BENCH ERROR 567004319: floor: QP 4 fresh packet granted at 67985, later than 2 + ceil(262144 / RATE) after the replay at 61456
+   BENCH ERROR 567513632: rewinds to the floor, QP 4: QP 4, no landing of 4 pacing writes fits the 5 fresh grants: fresh grant at 67985, after the bucket test passed from a later edge than 61705
+   BENCH FAIL
+
+In the same run the QPs that the mutant leaves alone get their fresh packet
+exactly at the bound (4,099 edges after the last replay at ``RATE`` 64, 8,195
+at ``RATE`` 32). The same build with no mutant selected passes the ``nak``
+run in 4.4 s.
+
+The twelve runs of ``rtx_base``, built against the RTL of the repository,
+pass in 4.1 s of simulation together. The pacing code of the bench is not
+compiled for the base, so the new rounds do not run there. The twelve runs of
+``rtx_final`` on the RTL of the repository passed in the bench check of the
+final's sign-off run (``signoff_final.rst``, layout of 634da95).

@@ -708,16 +708,58 @@
   // ==========================================================================
   // NAKS, REPLAYS AND THE FLOOR
   // ==========================================================================
+  // Rewinds of a full window at a low RATE take the QP's bucket below the
+  // floor. The fresh packet after them is granted when the clamped bucket is
+  // back at 0, which the bucket replay fixes to the edge.
+  task automatic floor_round(input int qp, input int rate, input int rewinds);
+    longint start;
+    longint last_replay;
+    longint limit;
+    int     seen;
+    clear_pacing(qp);
+    wait_idle();
+    start = core_cycle;
+    fill_window(qp, 4, 1024);
+    wait_idle();
+    set_pacing(qp, rate, 0);
+    for (int round = 0; round < rewinds; round++) begin
+      send_nak(qp, model.limit_seen[qp] - 4);
+      wait_packets(qp, 4);
+      wait_idle();
+      expect_replay_latency("rewind of a full window with a negative bucket");
+    end
+    last_replay = log_first[log_first.size() - 1] - GRANT_LEAD;
+    ack_all(qp);
+    wait_idle();
+
+    seen = log_first.size();
+    void'(queue_fragment(qp, 64, KIND_NORMAL));
+    wait_packets(qp, 1, 20000);
+    wait_idle();
+    limit = last_replay + 3 + (262144 + rate - 1) / rate;
+    if (log_first.size() <= seen || log_qp[seen] != qp)
+      fail($sformatf("floor: no fresh packet of QP %0d after the rewinds", qp));
+    else begin
+      $display("floor: QP %0d at RATE %0d, last replay granted at %0d, fresh packet at %0d, at the latest %0d", qp,
+               rate, last_replay, log_first[seen] - GRANT_LEAD, limit);
+      if (log_first[seen] - GRANT_LEAD > limit)
+        fail($sformatf("floor: QP %0d fresh packet granted at %0d, later than 2 + ceil(262144 / RATE) after the replay at %0d",
+                       qp, log_first[seen] - GRANT_LEAD, last_replay));
+    end
+    ack_all(qp);
+    wait_idle();
+    clear_pacing(qp);
+    check_pace_timing(qp, start, core_cycle, $sformatf("rewinds to the floor, QP %0d", qp));
+  endtask
+
   task automatic pace_nak();
     int     paced;
     int     other;
     longint start;
     longint last_word;
-    longint last_replay;
-    int     seen;
     paced = 0;
     other = 2;
-    pace_setup(TIMER_NONE, 120000);
+    pace_setup(TIMER_NONE, 200000);
 
     // NAK with an empty bucket, at an idle output and behind a packet in progress
     start = core_cycle;
@@ -743,40 +785,11 @@
     wait_idle();
     check_pace_timing(paced, start, core_cycle, "replays charged");
 
-    // repeated rewinds of a full window reach the floor
-    clear_pacing(paced);
-    wait_idle();
-    start = core_cycle;
-    fill_window(paced, 4, 1024);
-    wait_idle();
-    set_pacing(paced, 'h0020, 0);
-    for (int round = 0; round < 3; round++) begin
-      send_nak(paced, model.limit_seen[paced] - 4);
-      wait_packets(paced, 4);
-      wait_idle();
-      expect_replay_latency("rewind of a full window with a negative bucket");
-    end
-    last_replay = log_first[log_first.size() - 1] - GRANT_LEAD;
-    ack_all(paced);
-    wait_idle();
-    seen = log_first.size();
-    void'(queue_fragment(paced, 64, KIND_NORMAL));
-    wait_packets(paced, 1, 20000);
-    wait_idle();
-    if (log_first.size() <= seen || log_qp[seen] != paced)
-      fail("no fresh packet after the rewinds to the floor");
-    else begin
-      longint limit;
-      limit = last_replay + 3 + (262144 + 32 - 1) / 32;
-      $display("floor: last replay granted at %0d, fresh packet at %0d, at the latest %0d", last_replay,
-               log_first[seen] - GRANT_LEAD, limit);
-      if (log_first[seen] - GRANT_LEAD > limit)
-        fail($sformatf("fresh packet granted at %0d, later than 2 + ceil(262144 / RATE) after the replay at %0d",
-                       log_first[seen] - GRANT_LEAD, last_replay));
-    end
-    ack_all(paced);
-    wait_idle();
-    check_pace_timing(paced, start, core_cycle, "rewinds to the floor");
+    // repeated rewinds of a full window reach the floor, on every QP
+    floor_round(paced, 'h0020, 3);
+    for (int qp = 0; qp < model.num_qp; qp++)
+      if (qp != paced)
+        floor_round(qp, 'h0040, 4);
 
     // a rewind by timeout is charged as well
     clear_pacing(paced);
