@@ -37,6 +37,11 @@ repeater trial              74c44ed-    routed      -0.282     -6.109           
 long nets, dev rounds       74c44ed-    routed      +0.079     0                +0.032    0         0     n/a
 ECO stage, stopped round 0  74c44ed     routed      n/a        n/a              n/a       0         69    n/a
 ECO stage, stopped round 1  98f03d5     routed      -0.462     -13.91           -0.022    0         12    n/a
+repairs, global route       c3b258e     global rt   -0.55      -11.10           n/a       4765      n/a   n/a
+repairs, ECO stage          d606f04     routed      +0.066     0                +0.051    0         0     n/a
+repairs, ECO stage          180b455     routed      +0.055     0                +0.054    0         0     52.5%
+repairs, sign-off           180b455     sign-off    +0.055     0                +0.054    0         0     52.5%
+repairs, ECO stage again    634da95     routed      +0.055     0                +0.054    0         0     52.5%
 ==========================  ==========  ==========  =========  ===============  ========  ========  ====  ===========
 
 WNS and TNS are clk_core in func at the slow corner. Hold is the worst of
@@ -75,6 +80,11 @@ of round 0's route (98f03d5, with the figures of round 1's check; that run was
 stopped in round 1's route at 17 violations). The
 final's ECO stage of 98f03d5 wrote a database byte-identical to that of
 74c44ed.
+``closure5.rst`` records the layouts of the RTL repairs of c3b258e from an
+empty build folder: the global route rows are the stage's own report, the ECO
+rows the last round's check, and the base's ECO stage of 634da95 wrote a
+database byte-identical to that of 180b455. ``signoff_base.rst`` and
+``signoff_final.rst`` give the sign-off runs.
 
 ``pacing_bench.rst`` records the pacing bench of ``rtx_final``, its bad
 inputs and its mutants.
@@ -104,6 +114,12 @@ rebuild, sign-off           76af83a     sign-off    +0.004     0                
 long nets, ECO stage        74c44ed     routed      +0.061     0                +0.050    0         0     54.5%
 long nets, sign-off         74c44ed     sign-off    +0.061     0                +0.050    0         0     54.5%
 same stage again            98f03d5     routed      +0.061     0                +0.050    0         0     54.5%
+repairs, global route       c3b258e     global rt   -0.34      -9.23            n/a       5702      n/a   n/a
+repairs, ECO stage stopped  d606f04     routed      +0.079     0                +0.032    0         0     n/a
+repairs, ECO stage          180b455     routed      +0.080     0                +0.032    0         0     53.8%
+repairs, sign-off (fanout)  180b455     sign-off    +0.080     0                +0.032    0         0     53.8%
+repairs, ECO stage          634da95     routed      +0.079     0                +0.034    0         0     53.8%
+repairs, sign-off           634da95     sign-off    +0.079     0                +0.034    0         0     53.8%
 ==========================  ==========  ==========  =========  ===============  ========  ========  ====  ===========
 
 Overflow at global route is FastRoute's; the route stage's CUGR route had

@@ -1,6 +1,58 @@
 Full sign-off runs of the base
 ==============================
 
+Layout of the repairs (180b455)
+-------------------------------
+
+The base laid out again from an empty build folder on the RTL of c3b258e
+(``closure5.rst``), with the ECO stage of 180b455 (clean at round 2). ``make
+signoff-level LEVEL=rtx_base THREADS=4`` in the project's checkout, on the bench
+of 4a6a600, ran the project's checks and their bad inputs and then ``signoff
+run signoff/rtx_base.toml -j 4 --record``. The project's checks passed: scan
+flush of 7,607 flops, reset to known outputs, and the floorplan check
+(utilization 52.5%, 1.018 mm2 of cells, 1.202 mm2 of macros, core
+4.230 mm2). Each bad input failed as it should. The verdict was::
+
+  SIGNOFF PASS rtx_base: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+This is the first layout of the base that meets setup. The worst path is
+still an ACK path, now into the ACK counters::
+
+  pass setup/func/slow_1p08V_125C : 0.055409 ns (at least 0), ack_data_q[33]$_DFF_PN0_/Q to u_csr.naks_ignored[14]$_DFF_PN0_/D
+
+=============================  ====================  =========================
+figure                         this run              76af83a run
+=============================  ====================  =========================
+setup slack, func, slow        +0.055 ns             -0.138 ns (12)
+setup TNS, func, slow          0                     -0.495 ns
+setup slack, func, typ / fast  +2.450 / +2.938 ns    +2.455 / +2.974 ns
+setup slack, shift, slow       +3.459 ns             +3.925 ns
+hold slack, slow / typ / fast  +0.158 / +0.095 /     +0.186 / +0.102 /
+                               +0.054 ns             +0.051 ns
+register clock pin slew, typ   63.7 ps               76.5 ps
+port register skew, slow       0.438 ns (limit 0.5)  0.362 ns
+antenna nets                   0                     0
+cell area                      1.018 mm2             1.029 mm2
+power, workload                73.06 mW              74.94 mW
+static drop, VDD / VSS         0.172% / 0.157%       0.201%
+coverage, lines / branches     99.8% / 99.6%         99.8% / 99.6%
+mutants, all / control         29 of 30 / 18 of 20   29 of 30 / 18 of 20
+logic cells (size check)       36,989                36,991
+=============================  ====================  =========================
+
+Bench (all twelve runs, throughput 100%, NAK latency 5), gate-level
+simulation (24 of 24, from three random starts and all ones), equivalence,
+LVS, DRC, routing rules and crossings passed. The figures are in
+``signoff.csv``. The kit's stricter antenna deck finds two places at 200.5
+and 202.0 (``closure5.rst``).
+
+An earlier full run of this layout, on the bench of 0ab5f7b, ended ``SIGNOFF
+FAIL`` on coverage alone: the run ``reset_core`` failed in the line-coverage
+build (``AXI read data at 0x000 before the address was taken``), because the
+new core reset phase started an AXI task less than the task's 6 ns of
+delayed assignments before a ``clk_axi`` edge. 4a6a600 mends the phase, and
+the run above is the one after it.
+
 Rebuild from an empty build folder (76af83a)
 --------------------------------------------
 

@@ -1,6 +1,67 @@
 Full sign-off runs of the final
 ===============================
 
+Layout of the repairs (634da95)
+-------------------------------
+
+The final laid out again from an empty build folder on the RTL of c3b258e
+(``closure5.rst``), with the ECO stage of 634da95 (8 threads, clean at round
+2). ``make signoff-level LEVEL=rtx_final THREADS=8`` in the project's checkout,
+on the bench of 3e707ce (its floor rounds were in the working tree when the run
+started and were committed unchanged during it), ran the project's checks and
+their bad inputs, the pin comparison against the base's layout, and then
+``signoff run signoff/rtx_final.toml -j 8 --record``. The project's checks
+passed: scan flush of 7,882 flops on 8 chains, reset to known outputs, and the
+floorplan check (utilization 53.8%, 1.075 mm2 of cells, 1.202 mm2 of macros,
+core 4.230 mm2); ``make check-pins``: 336 pins, 0 differences, and
+``pkt_data[5]`` moved by one track fails. Each bad input failed as it should.
+The verdict was::
+
+  SIGNOFF PASS rtx_final: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+=============================  ====================  =========================
+figure                         this run              180b455 run
+=============================  ====================  =========================
+setup slack, func, slow        +0.079 ns             +0.080 ns
+setup slack, func, typ / fast  +2.474 / +2.948 ns    +2.475 / +2.948 ns
+setup slack, shift, slow       +4.068 ns             +4.068 ns
+hold slack, slow / typ / fast  +0.084 / +0.069 /     +0.137 / +0.086 /
+                               +0.034 ns             +0.032 ns
+fanout, slow                   met                   11 on one clock buffer
+register clock pin slew, typ   87.7 ps               88.0 ps
+port register skew, slow       0.423 ns (limit 0.5)  0.423 ns
+cell area                      1.075 mm2             1.075 mm2
+power, workload                77.67 mW              77.71 mW
+static drop, VDD / VSS         0.236% / 0.182%       0.236% / 0.182%
+coverage, lines / branches     99.8% / 99.8%         99.8% / 99.8%
+mutants, all / control         29 of 30 / 18 of 20   28 of 30 / 18 of 20
+logic cells (size check)       41,027                41,027
+=============================  ====================  =========================
+
+The worst setup path runs from ``u_scheduler.granted_qp[0]`` to
+``u_header.field_offset[13]``, and the worst hold path at fast into the scan
+input of ``u_header.field_udp_port[5]``. Bench (all twelve runs, throughput
+100%, NAK latency 5), gate-level simulation (24 of 24), equivalence, LVS,
+DRC, routing rules and crossings passed. The figures are in ``signoff.csv``.
+The kit's stricter antenna deck finds four places, one of them at 220.5
+inside the FIFO's lower SRAM (``closure5.rst``).
+
+Run of the 180b455 layout
+-------------------------
+
+``make signoff-level LEVEL=rtx_final THREADS=4`` on the layout of the ECO stage
+of 180b455 (bench of 4a6a600) ended::
+
+  SIGNOFF FAIL rtx_final (not signed off): 28 passed; failed: electrical; not applicable: frozen, rebuilt, levels, faults, record
+
+  fail fanout/func/slow_1p08V_125C: 1 pins over; worst clkbuf_6_29_0_clk_core_regs/X 11 (at most 8)
+
+with the same item in both modes at every corner. Round 0 of the ECO stage
+had hung three port register groups on that buffer's net; 634da95 mends the
+step (``closure5.rst``). Its mutant draw left a new survivor in the pacer
+(QP 4's floor test), which 3e707ce's floor rounds on every QP now catch
+(``pacing_bench.rst``).
+
 ECO stage of 74c44ed (run in the checkout)
 ------------------------------------------
 
