@@ -12,7 +12,7 @@ integration and `rtx_final`, which adds per-QP transmit pacing, for tapeout.
 
 <img src="runs/closure5_final_final.png" alt="rtx_final laid out at 634da95, north up: the SRAM stack on the east edge, main logic in the south" width="120">
 
-**Both levels carry the RTL repairs of c3b258e (readies cleared by a core reset on an edge of their own clock, timer expiry at or past `TIMEOUT`) and were laid out again from an empty build folder (runs/closure5.rst). `rtx_base` is signed off: `SIGNOFF PASS`, 29 checks passed, setup +0.055 ns and hold +0.054 ns at fast, its first layout that meets setup (runs/signoff_base.rst, layout of 180b455 (repeated byte for byte by 634da95)). `rtx_final` is signed off: `SIGNOFF PASS`, 29 checks passed, setup +0.079 ns and hold +0.034 ns at fast (runs/signoff_final.rst, layout of 634da95).** No release run was made of these layouts and no release is tagged for them. Release 1.1 (tag `v1.1`, 529619a) holds earlier layouts (final signed off, base at -0.617 ns); release 1.0 (tag `v1.0`, 4cad75c) had neither level signed off (runs/release.rst).
+**Both levels carry the RTL repairs of c3b258e (readies cleared by a core reset on an edge of their own clock, timer expiry at or past `TIMEOUT`) and were laid out again from an empty build folder (runs/closure5.rst). `rtx_base` is signed off: `SIGNOFF PASS`, 29 checks passed, setup +0.055 ns and hold +0.054 ns at fast, its first layout that meets setup (runs/signoff_base.rst, layout of 180b455, which the ECO stage of 634da95 repeats byte for byte). `rtx_final` is signed off: `SIGNOFF PASS`, 29 checks passed, setup +0.079 ns and hold +0.034 ns at fast (runs/signoff_final.rst, layout of 634da95).** No release run was made of these layouts and no release is tagged for them. Release 1.1 (tag `v1.1`, 529619a) holds earlier layouts (final signed off, base at -0.617 ns); release 1.0 (tag `v1.0`, 4cad75c) had neither level signed off (runs/release.rst).
 
 The final fits the base's outline at 53.8% with every pin identical (make check-pins: 336 pins, 0 differences; the moved-pin case fails).
 A clean clone of 4a6a600 ran the test command `make ci` through `.ci/run`
@@ -42,7 +42,7 @@ and all twelve pass on both levels.
 ## Targets and results
 
 Figures of `rtx_base` come from its full sign-off run on the layout of
-180b455 (repeated byte for byte by 634da95) (runs/signoff_base.rst), and those of `rtx_final` from its full
+180b455, which 634da95 repeats byte for byte (runs/signoff_base.rst), and those of `rtx_final` from its full
 sign-off run on the layout of 634da95 (runs/signoff_final.rst), both laid out
 from an empty build folder on the RTL of c3b258e (runs/closure5.rst), unless
 the row names another run. "Stage" figures are the ECO stage's own
@@ -50,17 +50,17 @@ extraction.
 
 | target | specification | `rtx_base` | `rtx_final` | run | commit |
 |---|---|---|---|---|---|
-| core clock 120 MHz, routed, slow corner, 5% OCV | no negative slack | +0.055 ns | +0.079 ns | sign-off runs | 180b455 (repeated byte for byte by 634da95), 634da95 |
-| core clock after the ECO stage (stage's own extraction) | no negative slack | +0.055 ns after two rounds, from -0.749 ns | +0.079 ns after two rounds, from -0.355 ns | runs/closure5.rst | 180b455 (repeated byte for byte by 634da95), 634da95 |
-| hold, fast corner | no negative slack | +0.054 ns | +0.034 ns | sign-off runs | 180b455 (repeated byte for byte by 634da95), 634da95 |
-| ingress clock 80 MHz, AXI clock 60 MHz | no negative slack | met in both modes at all corners | met in both modes at all corners | sign-off runs | 180b455 (repeated byte for byte by 634da95), 634da95 |
-| slew, capacitance and fanout, slow | within Liberty limits | met | met | sign-off runs | 180b455 (repeated byte for byte by 634da95), 634da95 |
-| register clock pin slew, typical | 150 ps | 63.7 ps | 87.7 ps | sign-off runs | 180b455 (repeated byte for byte by 634da95), 634da95 |
-| port register skew, slow | 0.5 ns of the mean arrival (sign-off's clocks check) | 0.438 ns | 0.423 ns | sign-off runs | 180b455 (repeated byte for byte by 634da95), 634da95 |
-| antennas | clean | 0 nets; stricter deck: two places at 200.5 and 202.0, within 220 | 0 nets; stricter deck: four places at 200.0 to 201.9 and one at 220.5, inside the FIFO's lower SRAM, over 220 (listed below) | sign-off runs, runs/closure5.rst | 180b455 (repeated byte for byte by 634da95), 634da95 |
-| LVS, DRC, routing rules | clean | clean | clean | sign-off runs | 180b455 (repeated byte for byte by 634da95), 634da95 |
-| static IR drop, workload power | 3% per rail | 0.172% at 73.06 mW | 0.236% at 77.67 mW | sign-off runs | 180b455 (repeated byte for byte by 634da95), 634da95 |
-| utilization, routed (project's check) | 51% at RTL freeze, final at most 55% | 52.5% | 53.8% | make checks | 180b455 (repeated byte for byte by 634da95), 634da95 |
+| core clock 120 MHz, routed, slow corner, 5% OCV | no negative slack | +0.055 ns | +0.079 ns | sign-off runs | 180b455, 634da95 |
+| core clock after the ECO stage (stage's own extraction) | no negative slack | +0.055 ns after two rounds, from -0.749 ns | +0.079 ns after two rounds, from -0.355 ns | runs/closure5.rst | 180b455, 634da95 |
+| hold, fast corner | no negative slack | +0.054 ns | +0.034 ns | sign-off runs | 180b455, 634da95 |
+| ingress clock 80 MHz, AXI clock 60 MHz | no negative slack | met in both modes at all corners | met in both modes at all corners | sign-off runs | 180b455, 634da95 |
+| slew, capacitance and fanout, slow | within Liberty limits | met | met | sign-off runs | 180b455, 634da95 |
+| register clock pin slew, typical | 150 ps | 63.7 ps | 87.7 ps | sign-off runs | 180b455, 634da95 |
+| port register skew, slow | 0.5 ns of the mean arrival (sign-off's clocks check) | 0.438 ns | 0.423 ns | sign-off runs | 180b455, 634da95 |
+| antennas | clean | 0 nets; stricter deck: two places at 200.5 and 202.0, within 220 | 0 nets; stricter deck: three places at 200.0 to 201.9, within 220, and one at 220.5 inside the FIFO's lower SRAM, over 220 (listed below) | sign-off runs, runs/closure5.rst | 180b455, 634da95 |
+| LVS, DRC, routing rules | clean | clean | clean | sign-off runs | 180b455, 634da95 |
+| static IR drop, workload power | 3% per rail | 0.172% at 73.06 mW | 0.236% at 77.67 mW | sign-off runs | 180b455, 634da95 |
+| utilization, routed (project's check) | 51% at RTL freeze, final at most 55% | 52.5% | 53.8% | make checks | 180b455, 634da95 |
 | outline and pins | final identical to base | 1034.4 x 4137.6 um, 336 pins | identical: 336 pins, 0 differences; one pin moved by a track fails | make check-pins, check-pins-fault | 634da95 |
 | logic cells (sign-off's count of the synthesised netlist) | about 29,000 (base), about 31,300 (final) | 36,989 | 41,027 | sign-off runs, *Fragment sender specification*, Pacer design | c3b258e |
 | throughput | 100% | 100% | 100% | sign-off runs | 4a6a600 (base), 3e707ce (final) |
@@ -69,7 +69,7 @@ extraction.
 | mutants, seed 2 | 85% and 70% | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 | runs/mutants.rst | 482e9a0 |
 | coverage | 90% of lines and branches | 99.8% lines, 99.6% branches | 99.8% lines, 99.8% branches | sign-off runs | 4a6a600 (base), 3e707ce (final) |
 | base from the shared sources | same logic as before pacing, with the repairs | equivalent to eaa46cd with the repairs of c3b258e (26,765 proven) | n/a | make base-equivalence | 407032f |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS: 29 passed | SIGNOFF PASS: 29 passed | runs/signoff_base.rst, runs/signoff_final.rst | 180b455 (repeated byte for byte by 634da95), 634da95 |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS: 29 passed | SIGNOFF PASS: 29 passed | runs/signoff_base.rst, runs/signoff_final.rst | 180b455, 634da95 |
 | release bars | signoff run --release | not run for these layouts; 1.1: SIGNOFF FAIL, slack only | not run for these layouts; 1.1: SIGNOFF PASS | runs/release.rst | da2d889 |
 
 ## Known weaknesses
