@@ -5,6 +5,22 @@ Release runs
 release bars, which fail any item that a sign-off run leaves open, so the rows
 of ``signoff/pending`` change only the wording of the verdict.
 
+Release 1.2
+-----------
+
+The runs ran at 5be0dd8 (README wording only after it) on the layouts of
+``closure5.rst``: the base's ECO stage of 180b455, which 634da95 repeats byte
+for byte, and the final's of 634da95. Each ran with ``-j 4``, side by side
+with a CI trial. Both ended with every check passed, the record check among
+them (the figures of ``signoff.csv`` that the two sign-off runs wrote)::
+
+  SIGNOFF PASS rtx_base: 30 passed; not applicable: frozen, rebuilt, levels, faults
+  SIGNOFF PASS rtx_final: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+As at 1.1, the runs noted that the kit's extra DRC rules and the density
+rules were not run, since the block has over 10,000 cells. This is the first
+release in which both levels pass.
+
 Release 1.1
 -----------
 

@@ -12,14 +12,13 @@ integration and `rtx_final`, which adds per-QP transmit pacing, for tapeout.
 
 <img src="runs/closure5_final_final.png" alt="rtx_final laid out at 634da95, north up: the SRAM stack on the east edge, main logic in the south" width="120">
 
-**Both levels carry the RTL repairs of c3b258e (readies cleared by a core reset on an edge of their own clock, timer expiry at or past `TIMEOUT`) and were laid out again from an empty build folder (runs/closure5.rst). `rtx_base` is signed off: `SIGNOFF PASS`, 29 checks passed, setup +0.055 ns and hold +0.054 ns at fast, its first layout that meets setup (runs/signoff_base.rst, layout of 180b455, which the ECO stage of 634da95 repeats byte for byte). `rtx_final` is signed off: `SIGNOFF PASS`, 29 checks passed, setup +0.079 ns and hold +0.034 ns at fast (runs/signoff_final.rst, layout of 634da95).** No release run was made of these layouts and no release is tagged for them. Release 1.1 (tag `v1.1`, 529619a) holds earlier layouts (final signed off, base at -0.617 ns); release 1.0 (tag `v1.0`, 4cad75c) had neither level signed off (runs/release.rst).
+**Both levels carry the RTL repairs of c3b258e (readies cleared by a core reset on an edge of their own clock, timer expiry at or past `TIMEOUT`) and were laid out again from an empty build folder (runs/closure5.rst). `rtx_base` is signed off: `SIGNOFF PASS`, 29 checks passed, setup +0.055 ns and hold +0.054 ns at fast, its first layout that meets setup (runs/signoff_base.rst, layout of 180b455, which the ECO stage of 634da95 repeats byte for byte). `rtx_final` is signed off: `SIGNOFF PASS`, 29 checks passed, setup +0.079 ns and hold +0.034 ns at fast (runs/signoff_final.rst, layout of 634da95).** Release 1.2 (tag `v1.2`) holds these layouts: `signoff run --release` passed on both levels, 30 checks each (runs/release.rst). Release 1.1 (tag `v1.1`, 529619a) holds earlier layouts (final signed off, base at -0.617 ns); release 1.0 (tag `v1.0`, 4cad75c) had neither level signed off (runs/release.rst).
 
 The final fits the base's outline at 53.8% with every pin identical (make check-pins: 336 pins, 0 differences; the moved-pin case fails).
-A clean clone of 4a6a600 ran the test command `make ci` through `.ci/run`
-with an empty HOME at THREADS=4, beside both levels' sign-off runs: 11 steps
-passed, 0 failed, in 17 minutes. The commits after it change the ECO stage
-(not run by CI), records, `signoff/pending`, `runs/signoff.csv` and the
-README.
+A clean clone of 3e707ce ran the test command `make ci` through `.ci/run`
+with an empty HOME at the default 8 threads, beside both levels' release
+runs: 11 steps passed, 0 failed, in 16 minutes. The commits after it change
+only records, `runs/signoff.csv` and the README.
 
 RTL freeze is declared at commit 0f10ec5. From there on an RTL change needs a
 reason from a report, a review finding or a failing test, written in its
@@ -70,7 +69,7 @@ extraction.
 | coverage | 90% of lines and branches | 99.8% lines, 99.6% branches | 99.8% lines, 99.8% branches | sign-off runs | 4a6a600 (base), 3e707ce (final) |
 | base from the shared sources | same logic as before pacing, with the repairs | equivalent to eaa46cd with the repairs of c3b258e (26,765 proven) | n/a | make base-equivalence | 407032f |
 | sign-off | SIGNOFF PASS | SIGNOFF PASS: 29 passed | SIGNOFF PASS: 29 passed | runs/signoff_base.rst, runs/signoff_final.rst | 180b455, 634da95 |
-| release bars | signoff run --release | not run for these layouts; 1.1: SIGNOFF FAIL, slack only | not run for these layouts; 1.1: SIGNOFF PASS | runs/release.rst | da2d889 |
+| release bars | signoff run --release | SIGNOFF PASS: 30 passed | SIGNOFF PASS: 30 passed | runs/release.rst | 5be0dd8 |
 
 ## Known weaknesses
 
@@ -136,8 +135,6 @@ extraction.
   from an empty build folder: the flow to the routed database of each level
   by its own command, then the ECO stage after each change to it, then `make
   signoff-level` of each level side by side (runs/closure5.rst).
-* No release run was made of these layouts, and no release is tagged for
-  them.
 
 ## Building and testing
 
