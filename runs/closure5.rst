@@ -183,8 +183,10 @@ Not run or not checked
   of 634da95 at 8. ``make signoff`` runs every stage at the flow's default of
   8, and the detailed router's result depends on its thread count, so a
   rebuild of the final by that command need not repeat this layout.
-* ``make signoff`` did not run as one command, and ``make handoff`` was not
-  run on these layouts.
+* ``make signoff`` did not run as one command. ``make handoff`` ran on both
+  layouts after the release runs (views not committed); its timing model
+  sessions read base +0.06 ns setup at slow and +0.05 ns hold at fast, final
+  +0.08 ns and +0.03 ns.
 * The five buffers on QP 0's state tree in the base were not needed for slew
   there (the run of d606f04 met the target without them); they come from the
   250 um rule, which counts from the driver of whatever net a pin moves to.

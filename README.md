@@ -106,10 +106,12 @@ extraction.
   adds hold buffers that the routed block does not need; routed clock
   arrivals of the base's register tree spread with a standard deviation of
   0.363 ns against 0.119 ns estimated after the tree (runs/closure2.rst).
-* `make handoff` was not run on the layouts of runs/closure5.rst. On the
-  earlier layouts the timing model sessions (one corner each, the flow's own
-  extraction) read the base's setup at -0.12 ns and the final's hold at
-  +0.05 ns, and the difference from sign-off's extraction was not examined.
+* `make handoff` built both levels' views of these layouts in the checkout
+  (not committed). Each timing model session loads one corner and reads the
+  flow's own extraction: base setup +0.06 ns at slow and hold +0.05 ns at
+  fast, final +0.08 ns and +0.03 ns, against sign-off's +0.055/+0.054 ns and
+  +0.079/+0.034 ns. The views themselves were not checked by a run at a top
+  level.
 * A round of the ECO stage that touches more than 3,000 nets routes the whole
   block again inside its guides, so the limit decides between two routes
   whose slack can differ. No round since the rebuild at 76af83a reached it
