@@ -114,7 +114,10 @@ a first transmission never runs dry. A packet can be granted at most 16 core
 cycles after the ``clk_ing`` edge that takes the last word of its payload, or
 17 when the FIFO write pointer's synchronizer resolves the change a cycle
 late. The zero words of a short fragment count as taken one ``clk_ing`` cycle
-apart after its ``frag_last`` word.
+apart after its ``frag_last`` word. A fragment whose ``frag_last`` word is
+taken while the zero words of the short fragment before it are still being
+written waits for them: its own zero words count as taken from two
+``clk_ing`` cycles after the last of those.
 
 A head fragment whose QP is disabled, stopped, or has an index of ``NUM_QP``
 or more is read out of the FIFO and discarded. It is counted in
@@ -392,7 +395,8 @@ clears. A reset of one domain alone does the following.
   it discards this way in ``FRAGMENTS_CUT``, with three exceptions. A fragment
   still in the ingress stages at the assertion (its descriptor taken at one of
   the last 3 ``clk_ing`` edges before it, or waiting in the port register
-  behind the zero words of a short fragment) is lost without a count. A
+  behind the zero words of a short fragment) is lost without a count; one
+  whose descriptor was taken at the fourth-last edge may be counted or not. A
   fragment whose head discard has begun is counted in ``FRAGMENTS_DISCARDED``
   only. An ingress reset before the flush that follows a core reset has ended
   counts no fragment. Both FIFO pointers are then cleared together through a
