@@ -78,7 +78,9 @@ First review
        pointers are cleared by a request and acknowledge handshake.
      - Bench runs ``reset_ingress``, ``reset_core`` and ``reset_all``: each
        reset alone at 200 ns swept over a fragment's end and the flush, with
-       an access in the first cycle after release.
+       an access in the first cycle after release; ``reset_ingress`` also
+       holds whole fragments in the FIFO behind the head at the reset and
+       reads ``FRAGMENTS_CUT`` after the flush.
      - passed
    * - 6
      - A core reset dropped ``pkt_valid`` at word 60 without ``pkt_last``, so

@@ -207,3 +207,52 @@ The bench of both levels passes all twelve runs on commit 482e9a0
 there is nothing to compare on this machine). Coverage and gate-level
 simulation were not run on it. The new checks were seen to fail only on the
 mutants above.
+
+Flush accept taken at once
+--------------------------
+
+A one-line fault of ``rtl/rtx_segmenter.sv`` passed every run:
+
+::
+
+  old: assign flush_accept = draining & !accepted & (fifo_count == 10'd0) & (skip_flight == '0) & !lead_pops_in_flight;
+  new: assign flush_accept = draining | !accepted & (fifo_count == 10'd0) & (skip_flight == '0) & !lead_pops_in_flight;
+
+With it the segmenter accepts a flush in its first draining cycle, before it
+has popped the words left in the FIFO, so the fragments behind the head are
+cleared with the pointers and never reach ``FRAGMENTS_CUT``. *Interface of the
+fragment sender*, Resets, has each fragment discarded by the flush counted
+there. The runs missed it for two reasons. The output is faster than the
+ingress, so with ``pkt_ready`` high the FIFO seldom holds a whole fragment
+behind the head at an ingress reset. And the counter was read only at the end
+of ``reset_ingress``, after the sweeps, each of whose fragments still being
+written at its reset may be counted or not: in the faulty copy's run of the
+new bench that end-of-run range is 9 to 30.
+
+``reset_ingress`` now starts with two rounds that hold ``pkt_ready`` low,
+queue four and then six fragments of 4 to 256 bytes, wait 60 core cycles after
+the aggregator has emptied, assert ``rst_ing_n`` for 200 ns, release
+``pkt_ready`` 0 to 40 cycles later, and read ``FRAGMENTS_CUT`` once the output
+is quiet. No fragment is then still being written, so the model's range is
+exact.
+
+Bench built by hand with the signoff command's Verilator options, run
+``+test=reset_ingress``:
+
+=========================  ======================  ====================================================
+RTL                        seeds 1 to 30           seed 8 (the sign-off run's)
+=========================  ======================  ====================================================
+rtx_base, as committed     30 pass                 pass
+rtx_base, with the fault   30 fail                 ``counter at 0x064 reads 0, model allows 3 to 3``,
+                                                   then reads 0 for 8 to 8, and 6 for 9 to 30 at the end
+rtx_final, as committed    30 pass                 pass
+rtx_final, with the fault  30 fail                 the same three errors
+=========================  ======================  ====================================================
+
+The third error is the end-of-run read that the bench had before: it fails
+now only because the two new rounds' eight counts are missing from it.
+
+On the new bench, ``signoff run signoff/rtx_base.toml --only
+lock,design,bench,mutants,coverage -j 3`` passed: twelve runs, coverage 99.8%
+of lines (1,130 of 1,132) and 99.6% of branches (531 of 533), mutants 29 of 30
+and 18 of 20, with the three survivors of the base listed above.

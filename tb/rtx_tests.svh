@@ -931,6 +931,25 @@
     responder_auto = 1;
     coalesce = 2;
 
+    // Whole fragments behind the head. pkt_ready held low stops the output, so
+    // the FIFO keeps fragments whose last word was taken long before the reset;
+    // the flush discards each and counts it in FRAGMENTS_CUT. This runs first,
+    // while the counter's expected range is still exact, and the counter is
+    // read as soon as the flush has ended.
+    for (int round = 0; round < 2; round++) begin
+      ready_forced_low = 1;
+      for (int index = 0; index < 4 + 2 * round; index++)
+        void'(queue_fragment(random_range(0, model.num_qp - 1), random_length(0), KIND_NORMAL));
+      while (agg_busy())
+        @(posedge clk_ing);
+      wait_core(60);
+      reset_pulse(2, 200.0);
+      wait_core(random_range(0, 40));
+      ready_forced_low = 0;
+      settle(300, 60000);
+      check_register(REG_FRAGMENTS_CUT);
+    end
+
     // Sweep the assertion over the ingress cycles around a fragment's last word,
     // which covers the FIFO pointer update, at the minimum length.
     for (int offset = 0; offset < 12; offset++) begin
