@@ -255,4 +255,7 @@ now only because the two new rounds' eight counts are missing from it.
 On the new bench, ``signoff run signoff/rtx_base.toml --only
 lock,design,bench,mutants,coverage -j 3`` passed: twelve runs, coverage 99.8%
 of lines (1,130 of 1,132) and 99.6% of branches (531 of 533), mutants 29 of 30
-and 18 of 20, with the three survivors of the base listed above.
+and 18 of 20, with the three survivors of the base listed above. The same
+groups of ``signoff/rtx_final.toml`` passed too: coverage 99.8% of lines (1,170
+of 1,172) and 99.8% of branches (556 of 557), mutants 29 of 30 and 18 of 20,
+with the same three survivors.

@@ -1,6 +1,29 @@
 Full sign-off runs of the base
 ==============================
 
+Same layout on the bench of 3980679
+-----------------------------------
+
+The build folder started empty. At 3980679 (the RTL of c3b258e, the flow and
+ECO stage of 634da95, the bench with the new ``reset_ingress`` rounds of
+runs/mutants.rst), ``make -f flow/flow.mk build/rtx_base/6_2_route.odb
+NUM_CORES=8`` and then ``make -f flow/flow.mk gds route NUM_CORES=8`` built the
+base again: ECO rounds -0.749, +0.054, +0.055 ns, clean at round 2, and a
+``6_final.odb`` byte-identical to the one of 180b455 (sha256
+7dd3496c782e7926...); the layout picture is ``closure5_base_final.png``, also
+byte-identical. ``make signoff-level LEVEL=rtx_base THREADS=6`` then ran the
+project's checks and their bad inputs (each failed as it should) and ``signoff
+run signoff/rtx_base.toml -j 6 --record``::
+
+  SIGNOFF PASS rtx_base: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+Every figure is that of the run below: setup +0.055 ns and hold +0.054 ns
+(fast), clock pins 63.7 ps, port register skew 0.438 ns, 73.06 mW, static drop
+0.172% (VDD) and 0.157% (VSS), utilization 52.5%, coverage 99.8% of lines
+(1,130 of 1,132) and 99.6% of branches (531 of 533), mutants 29 of 30 and 18 of
+20. The figures it wrote to ``signoff.csv`` are unchanged. The bench's twelve
+runs passed, ``reset_ingress`` with its two new rounds among them.
+
 Layout of the repairs (180b455)
 -------------------------------
 

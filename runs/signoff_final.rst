@@ -1,6 +1,33 @@
 Full sign-off runs of the final
 ===============================
 
+Same layout on the bench of 3980679
+-----------------------------------
+
+The build folder started empty. At 3980679 (the RTL of c3b258e, the flow and
+ECO stage of 634da95, the bench with the new ``reset_ingress`` rounds of
+runs/mutants.rst), ``make -f flow/flow.mk build/rtx_final/6_2_route.odb
+LEVEL=rtx_final NUM_CORES=4`` and then ``make -f flow/flow.mk gds route
+LEVEL=rtx_final NUM_CORES=8`` built the final again with the thread counts of
+the run below: ECO rounds down to +0.079 ns setup and +0.034 ns hold at fast,
+clean at round 2. Its ``6_final.odb`` has sha256 5f101af8ac065c5b...; the run
+below recorded no hash, but the layout picture is byte-identical to
+``closure5_final_final.png``. ``make signoff-level LEVEL=rtx_final THREADS=6``
+then ran the project's checks and their bad inputs (each failed as it should),
+the pin comparison against the base's layout (336 pins, 0 differences;
+``pkt_data[5]`` moved by one track fails) and ``signoff run
+signoff/rtx_final.toml -j 6 --record``::
+
+  SIGNOFF PASS rtx_final: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+Every figure is that of the run below: setup +0.079 ns, hold +0.084 / +0.069 /
++0.034 ns (slow / typ / fast), clock pins 87.7 ps, port register skew
+0.423 ns, 77.67 mW, static drop 0.236% (VDD) and 0.182% (VSS), utilization
+53.8%, coverage 99.8% of lines (1,170 of 1,172) and 99.8% of branches (556 of
+557), mutants 29 of 30 and 18 of 20. The figures it wrote to ``signoff.csv``
+are unchanged. The bench's twelve runs passed, ``reset_ingress`` with its two
+new rounds among them.
+
 Layout of the repairs (634da95)
 -------------------------------
 

@@ -12,7 +12,7 @@ integration and `rtx_final`, which adds per-QP transmit pacing, for tapeout.
 
 <img src="runs/closure5_final_final.png" alt="rtx_final laid out at 634da95, north up: the SRAM stack on the east edge, main logic in the south" width="120">
 
-**Both levels carry the RTL repairs of c3b258e (readies cleared by a core reset on an edge of their own clock, timer expiry at or past `TIMEOUT`) and were laid out again from an empty build folder (runs/closure5.rst). `rtx_base` is signed off: `SIGNOFF PASS`, 29 checks passed, setup +0.055 ns and hold +0.054 ns at fast, its first layout that meets setup (runs/signoff_base.rst, layout of 180b455, which the ECO stage of 634da95 repeats byte for byte). `rtx_final` is signed off: `SIGNOFF PASS`, 29 checks passed, setup +0.079 ns and hold +0.034 ns at fast (runs/signoff_final.rst, layout of 634da95).** Release 1.2 (tag `v1.2`) holds these layouts: `signoff run --release` passed on both levels, 30 checks each (runs/release.rst). Release 1.1 (tag `v1.1`, 529619a) holds earlier layouts (final signed off, base at -0.617 ns); release 1.0 (tag `v1.0`, 4cad75c) had neither level signed off (runs/release.rst).
+**Both levels carry the RTL repairs of c3b258e (readies cleared by a core reset on an edge of their own clock, timer expiry at or past `TIMEOUT`) and were laid out again from an empty build folder (runs/closure5.rst). `rtx_base` is signed off: `SIGNOFF PASS`, 29 checks passed, setup +0.055 ns and hold +0.054 ns at fast, its first layout that meets setup (runs/signoff_base.rst, layout of 180b455, which the ECO stage of 634da95 repeats byte for byte). `rtx_final` is signed off: `SIGNOFF PASS`, 29 checks passed, setup +0.079 ns and hold +0.034 ns at fast (runs/signoff_final.rst, layout of 634da95). Both were built again from an empty build folder at 3980679, whose bench counts whole fragments behind the head at an ingress reset (runs/mutants.rst), and signed off again there with the same layouts and figures.** Release 1.2 (tag `v1.2`) holds these layouts: `signoff run --release` passed on both levels, 30 checks each (runs/release.rst). Release 1.1 (tag `v1.1`, 529619a) holds earlier layouts (final signed off, base at -0.617 ns); release 1.0 (tag `v1.0`, 4cad75c) had neither level signed off (runs/release.rst).
 
 The final fits the base's outline at 53.8% with every pin identical (make check-pins: 336 pins, 0 differences; the moved-pin case fails).
 A clean clone of 3e707ce ran the test command `make ci` through `.ci/run`
@@ -62,13 +62,13 @@ extraction.
 | utilization, routed (project's check) | 51% at RTL freeze, final at most 55% | 52.5% | 53.8% | make checks | 180b455, 634da95 |
 | outline and pins | final identical to base | 1034.4 x 4137.6 um, 336 pins | identical: 336 pins, 0 differences; one pin moved by a track fails | make check-pins, check-pins-fault | 634da95 |
 | logic cells (sign-off's count of the synthesised netlist) | about 29,000 (base), about 31,300 (final) | 36,989 | 41,027 | sign-off runs, *Fragment sender specification*, Pacer design | c3b258e |
-| throughput | 100% | 100% | 100% | sign-off runs | 4a6a600 (base), 3e707ce (final) |
-| NAK to first replayed word | at most 6 cycles | 5 cycles | 5 cycles | sign-off runs | 4a6a600 (base), 3e707ce (final) |
-| mutants, default draw | 85% and 70% | 29 of 30, 18 of 20 | 29 of 30, 18 of 20 | sign-off runs | 4a6a600 (base), 3e707ce (final) |
+| throughput | 100% | 100% | 100% | sign-off runs | 3980679 |
+| NAK to first replayed word | at most 6 cycles | 5 cycles | 5 cycles | sign-off runs | 3980679 |
+| mutants, default draw | 85% and 70% | 29 of 30, 18 of 20 | 29 of 30, 18 of 20 | sign-off runs | 3980679 |
 | mutants, seed 2 | 85% and 70% | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 | runs/mutants.rst | 482e9a0 |
-| coverage | 90% of lines and branches | 99.8% lines, 99.6% branches | 99.8% lines, 99.8% branches | sign-off runs | 4a6a600 (base), 3e707ce (final) |
+| coverage | 90% of lines and branches | 99.8% lines, 99.6% branches | 99.8% lines, 99.8% branches | sign-off runs | 3980679 |
 | base from the shared sources | same logic as before pacing, with the repairs | equivalent to eaa46cd with the repairs of c3b258e (26,765 proven) | n/a | make base-equivalence | 407032f |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS: 29 passed | SIGNOFF PASS: 29 passed | runs/signoff_base.rst, runs/signoff_final.rst | 180b455, 634da95 |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS: 29 passed | SIGNOFF PASS: 29 passed | runs/signoff_base.rst, runs/signoff_final.rst | 180b455, 634da95; again on the same layouts at 3980679 |
 | release bars | signoff run --release | SIGNOFF PASS: 30 passed | SIGNOFF PASS: 30 passed | runs/release.rst | 5be0dd8 |
 
 ## Known weaknesses
@@ -133,10 +133,17 @@ extraction.
   or absent (runs/repair_bench.rst).
 * No run shows a torn capture at an asynchronous reset assertion (review
   case 15); the design review says what would show it.
-* `make signoff` did not run as one command. This session's layouts come
-  from an empty build folder: the flow to the routed database of each level
-  by its own command, then the ECO stage after each change to it, then `make
-  signoff-level` of each level side by side (runs/closure5.rst).
+* `make signoff` did not run as one command. The layouts come from an empty
+  build folder: the flow to the routed database of each level by its own
+  command, then the ECO stage, then `make signoff-level` of each level side
+  by side (runs/closure5.rst; again so at 3980679, runs/signoff_base.rst and
+  runs/signoff_final.rst).
+* `FRAGMENTS_CUT` is judged against an exact range only in the first two
+  rounds of `reset_ingress`. After its sweeps, each fragment that was still
+  being written at a reset may be counted or not, so the end-of-run range is
+  about 20 counts wide (9 to 30 in one run), and a fault that changes the
+  count only after the first two rounds, by less than that width, need not
+  show (runs/mutants.rst).
 
 ## Building and testing
 
