@@ -15,10 +15,10 @@ integration and `rtx_final`, which adds per-QP transmit pacing, for tapeout.
 **Both levels carry the RTL repairs of c3b258e (readies cleared by a core reset on an edge of their own clock, timer expiry at or past `TIMEOUT`) and were laid out again from an empty build folder (runs/closure5.rst). `rtx_base` is signed off: `SIGNOFF PASS`, 29 checks passed, setup +0.055 ns and hold +0.054 ns at fast, its first layout that meets setup (runs/signoff_base.rst, layout of 180b455, which the ECO stage of 634da95 repeats byte for byte). `rtx_final` is signed off: `SIGNOFF PASS`, 29 checks passed, setup +0.079 ns and hold +0.034 ns at fast (runs/signoff_final.rst, layout of 634da95). Both were built again from an empty build folder at 3980679, whose bench counts whole fragments behind the head at an ingress reset (runs/mutants.rst), and signed off again there with the same layouts and figures.** Release 1.2 (tag `v1.2`) holds these layouts: `signoff run --release` passed on both levels, 30 checks each (runs/release.rst). Release 1.1 (tag `v1.1`, 529619a) holds earlier layouts (final signed off, base at -0.617 ns); release 1.0 (tag `v1.0`, 4cad75c) had neither level signed off (runs/release.rst).
 
 The final fits the base's outline at 53.8% with every pin identical (make check-pins: 336 pins, 0 differences; the moved-pin case fails).
-A clean clone of 3e707ce ran the test command `make ci` through `.ci/run`
-with an empty HOME at the default 8 threads, beside both levels' release
-runs: 11 steps passed, 0 failed, in 16 minutes. The commits after it change
-only records, `runs/signoff.csv` and the README.
+A clean clone of dc9be9e ran the test command `make ci` through `.ci/run`
+with an empty HOME at the default 8 threads, with nothing else running: 11
+steps passed, 0 failed, in 23 minutes. The commit after it changes only the
+README.
 
 RTL freeze is declared at commit 0f10ec5. From there on an RTL change needs a
 reason from a report, a review finding or a failing test, written in its
